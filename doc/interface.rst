@@ -89,12 +89,42 @@ Top-level ports
      - fabric
      - west
      - AHB reset, synchronous, active low
-   * - ``ahb_hsel`` ... ``ahb_hresp``
-     - 
-     - 
+   * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
+     - in
+     - 1 each
      - fabric
      - west
-     - AHB-Lite slave, 32-bit data, 12-bit address (see below)
+     - AHB-Lite select, direction, and the bus's ready
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - fabric
+     - west
+     - byte address
+   * - ``ahb_htrans``, ``ahb_hsize``
+     - in
+     - 2, 3
+     - fabric
+     - west
+     - transfer type and size
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - fabric
+     - west
+     - write data
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     - 1, 1
+     - fabric
+     - west
+     - slave ready and error response
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - fabric
+     - west
+     - read data
    * - ``scan_en``
      - in
      - 1
@@ -141,8 +171,8 @@ column ``j`` (0 to 6). Byte 7 of a weight word is not used.
 Descriptors
 -----------
 
-Bits 63:62 give the kind. Fields not listed must be zero. A descriptor of kind
-3, or a load with target 3, is accepted and has no effect.
+Bits 63:62 give the kind. Bits not listed are ignored and should be zero. A
+descriptor of kind 3, or a load with target 3, is accepted and has no effect.
 
 .. list-table:: Load (kind 0)
    :header-rows: 1
@@ -164,7 +194,7 @@ Addresses wrap modulo 256.
    * - bits
      - field
    * - 2:0
-     - context ``c`` (below ``CONTEXTS``)
+     - context ``c``
    * - 3
      - activation bank ``a``
    * - 11:4
@@ -210,9 +240,14 @@ Result stream
 
 The drain of context ``c`` sends seven result words, logical columns 0 to 6 in
 that order. Word ``j`` carries ``acc[c][j][i]`` in bits ``32i+31:32i`` for
-lanes ``i`` = 0 to 7. Drains leave in the order of their ops. Draining does
-not change the context, so a later op without the first flag continues from
-the drained value.
+lanes ``i`` = 0 to 7. Drains leave in the order of their ops.
+
+A context is live from a step with the first flag until its draining step. An
+op without the first flag continues a live context. On a context that is not
+live (after its drain, or after a core reset) an op without the first flag is
+taken as if its first flag were set and its preload flag clear, so its first
+step starts from zero. The delivered ``CONTEXTS`` is 8, so every 3-bit context
+number is valid.
 
 The cycles in which words leave depend only on the descriptors, the stream
 timing and ``out_ready``: never on the column map, the online test or AHB
@@ -256,13 +291,12 @@ pair 0 (A0 and W0), bank pair 1 (A1 and W1) and the pattern store.
      - the draining step (and the steps behind it) wait until seven result
        words can be reserved and the drain network is free at its capture;
        no result is lost
-   * - an op without the first flag on a context that is not live, whose tag
-       uses the column under a running test
-     - the op waits until the test has ended
+   * - a pattern-load dispatch and a ``SIG_HI`` update reaching the core in
+       one cycle
+     - the dispatch wins, and the update is dropped
 
-A context is live from a step with the first flag until its draining step
-issues. Every step uses the map tag of its context: the tag is taken from the
-map register at a first step and kept until the next first step.
+Every step uses the map tag of its context: the tag is taken from the map
+register at a first step and kept until the next first step.
 
 Throughput: with every op's K at 14 or more, ``out_ready`` high, every load
 finishing before the op that reads it, and descriptors and beats offered when
@@ -342,7 +376,11 @@ writes below. Both resets must then be held low together for at least 16
 ``STATUS`` and ``CONTROL``. ``safety_fault`` equals the core fault flag.
 
 A reset of one domain alone lasts at least 16 cycles of its own clock and 4 of
-the other.
+the other. Each reset pin is registered once next to the pin, and the logic is
+reset from that register. Counting rising edges of the reset's own clock, the
+ready outputs fall after the second edge at which the reset pin is sampled low,
+and rise after the second edge at which it is sampled high again. A transfer
+taken at the first of those low edges is discarded by the reset.
 
 .. list-table::
    :header-rows: 1
@@ -358,17 +396,25 @@ the other.
        ``safety_fault`` does not fall. Bank and pattern contents are kept. The
        AHB side reports ``STATUS.CORE_RESET`` and keeps its registers.
    * - first cycle after a core reset
-     - ``in_ready`` and ``desc_ready`` are high and a transfer in that cycle is
+     - ``in_ready`` and ``desc_ready`` are high from the second edge at which
+       ``core_rst_n`` is sampled high, and a transfer at the next edge is
        taken
    * - fabric reset alone
      - the AHB slave holds ``ahb_hreadyout`` low while ``fabric_rst_n`` is
        low, so it takes no transfer; ``SIG_LO`` and ``SIG_HI`` return to zero.
        The core domain, a running layer and ``safety_fault`` are not disturbed.
    * - first fabric cycle after a fabric reset
-     - ``ahb_hreadyout`` is high and a transfer in that cycle is taken
-   * - AHB write to a core-side register while the core is in reset, or a core
-       reset while that write waits
-     - ERROR response, and the write has no effect before or after the reset
+     - ``ahb_hreadyout`` is high from the second edge at which
+       ``fabric_rst_n`` is sampled high, and an address phase at the next edge
+       is taken
+   * - AHB write to a core-side register whose request reaches the core while
+       the core is in reset
+     - ERROR response, and the write has no effect, during the reset or after
+       it
+   * - AHB write to a core-side register whose request reaches the core out of
+       reset
+     - OKAY, and the write takes effect, even if a core reset follows before the
+       response
    * - AHB read during a core reset
      - OKAY, with the last mirrored values and ``STATUS.CORE_RESET`` set
 
@@ -379,8 +425,10 @@ The slave accepts 32-bit transfers (``ahb_hsize`` = 2) at word-aligned
 addresses. Any other size or alignment gets an ERROR response. Unmapped
 addresses read as zero and ignore writes, with an OKAY response. Writes to
 read-only registers are ignored. Core-side writes insert wait states until the
-core has taken the write (about six fabric cycles). Mirrored values follow the
-core within about eight fabric cycles.
+core has answered (at most 12 fabric cycles). The core decides the outcome in
+the cycle it takes the request, and its answer is kept through a core reset
+alone, so every core-side write gets exactly one response. Mirrored values
+follow the core within 16 fabric cycles.
 
 .. list-table::
    :header-rows: 1
@@ -442,7 +490,8 @@ core within about eight fabric cycles.
 
 The expected signature becomes valid in the core when the ``SIG_HI`` write
 reaches it, unless a pattern load is waiting or running, in which case the
-update is dropped. Dispatching a pattern load clears ``SIG_VALID``, so a new
+update is dropped (the write still gets OKAY). Dispatching a pattern load
+clears ``SIG_VALID``, so a new
 signature must be written after every pattern load has finished
 (``STATUS.PATTERN_LOAD`` low).
 
