@@ -377,10 +377,12 @@ writes below. Both resets must then be held low together for at least 16
 
 A reset of one domain alone lasts at least 16 cycles of its own clock and 4 of
 the other. Each reset pin is registered once next to the pin, and the logic is
-reset from that register. Counting rising edges of the reset's own clock, the
-ready outputs fall after the second edge at which the reset pin is sampled low,
-and rise after the second edge at which it is sampled high again. A transfer
-taken at the first of those low edges is discarded by the reset.
+reset from that register, while the ready outputs (``in_ready``,
+``desc_ready``, ``ahb_hreadyout``) and ``out_valid`` follow the pin itself.
+They fall after the first rising edge at which the reset pin is sampled low,
+and the ready outputs rise after the first edge at which it is sampled high
+again, so a transfer at the next edge is taken. A transfer taken at the first
+low edge is discarded by the reset.
 
 .. list-table::
    :header-rows: 1
@@ -388,15 +390,15 @@ taken at the first of those low edges is discarded by the reset.
    * - event
      - outcome
    * - core reset alone
-     - ``in_ready``, ``desc_ready`` and ``out_valid`` go low in the cycle after
-       ``core_rst_n`` is sampled low. Queued descriptors, buffered beats, the
+     - ``in_ready``, ``desc_ready`` and ``out_valid`` go low after the first
+       edge at which ``core_rst_n`` is sampled low. Queued descriptors, buffered beats, the
        running op and test, buffered results, map tags and preload values are
        discarded. The map returns to 7, or to the failed column. The fault
        record, expected signature and ``CONTROL`` are kept, so
        ``safety_fault`` does not fall. Bank and pattern contents are kept. The
        AHB side reports ``STATUS.CORE_RESET`` and keeps its registers.
    * - first cycle after a core reset
-     - ``in_ready`` and ``desc_ready`` are high from the second edge at which
+     - ``in_ready`` and ``desc_ready`` are high after the first edge at which
        ``core_rst_n`` is sampled high, and a transfer at the next edge is
        taken
    * - fabric reset alone
@@ -404,7 +406,7 @@ taken at the first of those low edges is discarded by the reset.
        low, so it takes no transfer; ``SIG_LO`` and ``SIG_HI`` return to zero.
        The core domain, a running layer and ``safety_fault`` are not disturbed.
    * - first fabric cycle after a fabric reset
-     - ``ahb_hreadyout`` is high from the second edge at which
+     - ``ahb_hreadyout`` is high after the first edge at which
        ``fabric_rst_n`` is sampled high, and an address phase at the next edge
        is taken
    * - AHB write to a core-side register whose request reaches the core while
@@ -424,8 +426,9 @@ AHB-Lite registers
 The slave accepts 32-bit transfers (``ahb_hsize`` = 2) at word-aligned
 addresses. Any other size or alignment gets an ERROR response. Unmapped
 addresses read as zero and ignore writes, with an OKAY response. Writes to
-read-only registers are ignored. Core-side writes insert wait states until the
-core has answered (at most 12 fabric cycles). The core decides the outcome in
+read-only registers are ignored. Every transfer has one wait state, so that
+the slave's outputs come straight from registers. Core-side writes insert more
+wait states until the core has answered (at most 12 fabric cycles). The core decides the outcome in
 the cycle it takes the request, and its answer is kept through a core reset
 alone, so every core-side write gets exactly one response. Mirrored values
 follow the core within 16 fabric cycles.

@@ -1,0 +1,219 @@
+// Core-side registers: CONTROL, expected signature, fault record and counters.
+// Writes arrive from the AHB side by a four-phase request and acknowledge, with
+// the value held stable by the sender, and status goes back as a snapshot that
+// is retaken as soon as the AHB side has copied the previous one. CONTROL, the
+// signature and the fault record clear only when both resets are low.
+module core_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        fabric_alive,
+
+  // writes from the AHB side
+  input  logic        write_request,
+  input  logic [1:0]  write_kind,
+  input  logic [63:0] write_value,
+  output logic        write_ack,
+
+  // status snapshot to the AHB side
+  input  logic        status_ack,
+  output logic        status_toggle,
+  output logic        status_test_enable,
+  output logic        status_fault,
+  output logic [2:0]  status_fault_column,
+  output logic [2:0]  status_map,
+  output logic        status_sig_valid,
+  output logic        status_test_running,
+  output logic        status_pattern_load,
+  output logic [31:0] status_test_pass,
+  output logic [31:0] status_test_skip,
+  output logic [31:0] status_step_count,
+  output logic [31:0] status_step_span,
+
+  // events
+  input  logic        test_pass,
+  input  logic        test_fail,
+  input  logic        test_skip,
+  input  logic [2:0]  test_column,
+  input  logic        step_issue,
+  input  logic        pattern_dispatch,
+  input  logic        pattern_pending,
+  input  logic        test_running,
+  input  logic [2:0]  map,
+
+  output logic        test_enable,
+  output logic        sig_valid,
+  output logic [63:0] expected,
+  output logic        fault,
+  output logic [2:0]  fault_column,
+  output logic        safety_fault
+);
+
+  // Write kinds, encoded as in ahb_regs
+  localparam logic [1:0] WriteControl    = 2'd0;
+  localparam logic [1:0] WriteFaultClear = 2'd1;
+  localparam logic [1:0] WriteSignature  = 2'd2;
+  localparam logic [1:0] WritePerfClear  = 2'd3;
+
+  // Crossings
+  logic fabric_alive_sync;
+  logic request_sync;
+  logic status_ack_sync;
+  logic power_on;
+
+  cdc_sync u_fabric_alive_sync (
+    .clk      (clk),
+    .data_in  (fabric_alive),
+    .data_out (fabric_alive_sync)
+  );
+
+  cdc_sync u_request_sync (
+    .clk      (clk),
+    .data_in  (write_request),
+    .data_out (request_sync)
+  );
+
+  cdc_sync u_status_ack_sync (
+    .clk      (clk),
+    .data_in  (status_ack),
+    .data_out (status_ack_sync)
+  );
+
+  assign power_on = !rst_n && !fabric_alive_sync;
+
+  // Write receiver. A request that is still high when the core leaves reset is
+  // ignored until it has been seen low, because the AHB side answered it with
+  // ERROR. The acknowledge survives a core reset, so a write taken just before
+  // the reset still completes with OKAY.
+  logic armed;
+  logic commit;
+
+  assign commit = rst_n && armed && request_sync && !write_ack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      armed <= 1'b0;
+    else if (!request_sync)
+      armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (power_on)
+      write_ack <= 1'b0;
+    else if (commit)
+      write_ack <= 1'b1;
+    else if (!request_sync)
+      write_ack <= 1'b0;
+  end
+
+  // Registers kept through a core reset alone
+  always_ff @(posedge clk) begin
+    if (power_on) begin
+      test_enable  <= 1'b0;
+      sig_valid    <= 1'b0;
+      expected     <= '0;
+      fault        <= 1'b0;
+      fault_column <= '0;
+      safety_fault <= 1'b0;
+    end else begin
+      if (commit && write_kind == WriteControl)
+        test_enable <= write_value[0];
+
+      // A pattern load dispatched in the same cycle wins over a new signature.
+      if (pattern_dispatch) begin
+        sig_valid <= 1'b0;
+      end else if (commit && write_kind == WriteSignature && !pattern_pending) begin
+        sig_valid <= 1'b1;
+        expected  <= write_value;
+      end
+
+      if (test_fail) begin
+        fault        <= 1'b1;
+        fault_column <= test_column;
+      end else if (commit && write_kind == WriteFaultClear && write_value[0]) begin
+        fault        <= 1'b0;
+        fault_column <= '0;
+      end
+
+      safety_fault <= fault;
+    end
+  end
+
+  // Test counters
+  logic [31:0] test_pass_count;
+  logic [31:0] test_skip_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      test_pass_count <= '0;
+      test_skip_count <= '0;
+    end else begin
+      if (test_pass)
+        test_pass_count <= test_pass_count + 32'd1;
+      if (test_skip)
+        test_skip_count <= test_skip_count + 32'd1;
+    end
+  end
+
+  // Step count and span. The span counts cycles from the first counted step
+  // to the latest one, both included.
+  logic        perf_clear;
+  logic        span_started;
+  logic [31:0] span_clock;
+  logic [31:0] step_count;
+  logic [31:0] step_span;
+
+  assign perf_clear = commit && write_kind == WritePerfClear && write_value[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || perf_clear) begin
+      span_started <= 1'b0;
+      span_clock   <= '0;
+      step_count   <= '0;
+      step_span    <= '0;
+    end else begin
+      if (step_issue) begin
+        step_count   <= step_count + 32'd1;
+        step_span    <= span_started ? span_clock + 32'd1 : 32'd1;
+        span_started <= 1'b1;
+      end
+      if (step_issue || span_started)
+        span_clock <= span_started ? span_clock + 32'd1 : 32'd1;
+    end
+  end
+
+  // Status snapshot, retaken once the AHB side has copied the last one
+  logic take;
+  logic snapshot_clk;
+
+  assign take = rst_n && status_ack_sync == status_toggle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      status_toggle <= 1'b0;
+    else if (take)
+      status_toggle <= !status_toggle;
+  end
+
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    status_test_enable  <= test_enable;
+    status_fault        <= fault;
+    status_fault_column <= fault_column;
+    status_map          <= map;
+    status_sig_valid    <= sig_valid;
+    status_test_running <= test_running;
+    status_pattern_load <= pattern_pending;
+    status_test_pass    <= test_pass_count;
+    status_test_skip    <= test_skip_count;
+    status_step_count   <= step_count;
+    status_step_span    <= step_span;
+  end
+
+endmodule
