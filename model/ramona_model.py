@@ -126,8 +126,15 @@ def pattern_contexts(patterns):
             if any(pattern_fields(word)[flag] for flag in ("step", "compact", "drain"))}
 
 
-def signature(patterns, trace=None):
-    """MISR of one column after the full pattern set, folding exactly as the test does."""
+def signature(patterns, trace=None, fault=None):
+    """MISR of one column after the full pattern set, folding exactly as the test does.
+
+    fault, if given, maps ("compact" or "drain", 256-bit read) to the value that a
+    faulty column would fold instead."""
+    def read(site, lanes):
+        word = pack_lanes(lanes)
+        return fault(site, word) if fault else word
+
     if len(patterns) != WORDS:
         raise ModelError("a pattern set has 256 words")
     contexts = [None] * 8
@@ -154,8 +161,8 @@ def signature(patterns, trace=None):
         if (f["compact"] or f["drain"]) and contexts[ctx] is None:
             raise ModelError("pattern vector %d reads context %d before a first step" % (v, ctx))
 
-        c_word = fold(pack_lanes(contexts[ctx])) if f["compact"] else 0
-        d_word = rotl64(fold(pack_lanes(drain_register)), 32) if drain_pending else 0
+        c_word = fold(read("compact", contexts[ctx])) if f["compact"] else 0
+        d_word = rotl64(fold(read("drain", drain_register)), 32) if drain_pending else 0
         if f["compact"] or drain_pending:
             misr = misr_update(misr, c_word, d_word)
             if trace is not None:
@@ -166,7 +173,7 @@ def signature(patterns, trace=None):
             drain_register = list(contexts[ctx])
 
     if drain_pending:
-        d_word = rotl64(fold(pack_lanes(drain_register)), 32)
+        d_word = rotl64(fold(read("drain", drain_register)), 32)
         misr = misr_update(misr, 0, d_word)
         if trace is not None:
             trace.append((WORDS, None, d_word, misr))
