@@ -827,6 +827,8 @@ module ramona_mac_tb;
 
   task automatic run_core_reset();
     int unsigned start;
+    int          answers_okay;
+    int          answers_error;
     open_case("core_reset");
     power_on();
     play(0, 2000);
@@ -890,6 +892,38 @@ module ramona_mac_tb;
     play(3, 4000);
     reg_wait(REG_TEST_PASS, '1, 32'h1, 2000, "test after the second core reset");
     check_counts(1, 0, "after the second core reset");
+
+    // Writes racing a core reset: each gets one answer, and OKAY means it took effect
+    answers_okay = 0;
+    answers_error = 0;
+    for (int delay = 1; delay <= 24; delay++) begin
+      logic [31:0] control_old;
+      logic [31:0] control_new;
+      logic [31:0] unused;
+      logic        resp;
+      reg_read(REG_CONTROL, control_old);
+      fork
+        ahb_access(1'b1, REG_CONTROL, {31'b0, !control_old[0]}, 3'd2, 1'b0, unused, resp);
+        begin
+          @(ahb_address_taken);
+          core_wait(delay);
+          core_reset_begin();
+          core_wait(15);
+          core_reset_end();
+        end
+      join
+      fabric_wait(20);
+      reg_read(REG_CONTROL, control_new);
+      if (!resp && control_new[0] == control_old[0]) fail($sformatf("write %0d core cycles ahead of a core reset got OKAY but no effect", delay));
+      if (resp && control_new[0] != control_old[0]) fail($sformatf("write %0d core cycles ahead of a core reset got ERROR but took effect", delay));
+      if (resp)
+        answers_error++;
+      else
+        answers_okay++;
+    end
+    if (answers_okay == 0 || answers_error == 0) fail("writes racing a core reset did not meet both outcomes");
+    $display("core_reset: writes racing a core reset answered OKAY %0d times and ERROR %0d times", answers_okay, answers_error);
+    reg_write(REG_CONTROL, 32'h1);
   endtask
 
   task automatic run_fabric_reset();
