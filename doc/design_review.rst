@@ -173,7 +173,9 @@ fix that the architecture now carries, and the testbench run (by its
      - high
      - Test vectors carry a drain flag. The tested column drains into its
        drain register, and the MISR folds that register too.
-     - workload (signature with drains), fault
+     - workload (signature with drains), fault, and the model check
+       ``model/check_online_test.py``: every one of the 1,024 single stuck
+       bits on the compact and drain reads changes the signature
    * - S6
      - A preload value is named but has no source, width or path, and a
        64-bit op descriptor has no room for it.
