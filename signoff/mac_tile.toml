@@ -14,6 +14,59 @@ sdc = ["constraints/mac_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/mac_tile_shift.sdc"]
 
+# Port budgets of the tile, derived from the top's distribution timing in
+# constraints/mac_tile_func.sdc
+[[timing.port]]
+name = ["core_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["core_rst_n", "step_*", "test_sel", "tv_*", "sig_sel*"]
+input_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["drain_data*"]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["sig_byte*"]
+output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # The top's RTL, which tests the tile where it stands, holds these macros.
 [[macro]]
 name = "fakeram_256x64"

@@ -15,6 +15,36 @@ sdc = ["constraints/ramona_mac_func.sdc"]
 name = "shift"
 sdc = ["constraints/ramona_mac_shift.sdc"]
 
+# Ports that the specification gives no budget: resets with their interface,
+# scan with a short budget in the functional mode
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.420]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["fabric_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]

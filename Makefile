@@ -1,0 +1,113 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+export FLOW_HOME
+
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command
+# line. DFFHQx4 is added because it has no scan twin.
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+TILE_RTL := $(addprefix rtl/,mac_tile.sv mac_lane.sv acc_regfile.sv test_wrapper.sv clock_gate.sv)
+TOP_RTL = $(wildcard rtl/*.sv)
+
+.PHONY: FORCE ci-flow check-floorplan check-floorplan-top check-floorplan-rejects
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on a changed file and not on a touched one.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+build/mac_tile/synth.inputs: $(TILE_RTL) flow/mac_tile/config.mk constraints/mac_tile_func.sdc FORCE
+	$(call content_stamp,$(DONT_USE))
+
+build/ramona_mac/synth.inputs: $(TOP_RTL) flow/ramona_mac/config.mk flow/ramona_mac/synth_canonicalize.tcl \
+		constraints/ramona_mac_func.sdc FORCE
+	$(call content_stamp,$(DONT_USE))
+
+build/%/synth.v: build/%/synth.inputs
+	rm -rf build/$*/orfs $@
+	mkdir -p build/$*/logs
+	$(call ORFS,$*) $(CURDIR)/build/$*/orfs/results/asap7/$*/base/1_2_yosys.v > build/$*/logs/synth.log 2>&1 \
+		|| { tail -30 build/$*/logs/synth.log; exit 1; }
+	cp build/$*/orfs/results/asap7/$*/base/1_2_yosys.v $@
+	cp build/$*/orfs/reports/asap7/$*/base/synth_stat.txt build/$*/synth_stat.txt
+
+# Stages after synthesis
+# $(1) level, $(2) stage, $(3) script, $(4) database or netlist it starts from,
+# $(5) other inputs
+define stage
+build/$(1)/$(2).inputs: flow/scripts/$(3) $(5) FORCE
+	$$(call content_stamp)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).inputs $(4)
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	LEVEL=$(1) BUILD_DIR=build/$(1) $(OPENROAD) flow/scripts/$(3) > build/$(1)/logs/$(2).log 2>&1 \
+		|| { tail -30 build/$(1)/logs/$(2).log; exit 1; }
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): build/$(1)/$(2).odb
+endef
+
+TILE_SDC := constraints/mac_tile_flow.sdc constraints/mac_tile_func.sdc
+TOP_SDC := constraints/ramona_mac_flow.sdc constraints/ramona_mac_func.sdc
+TILE_VIEWS := build/mac_tile/views/mac_tile.lef build/mac_tile/views/mac_tile_SS.lib
+
+$(eval $(call stage,mac_tile,floorplan,floorplan_tile.tcl,build/mac_tile/synth.v,flow/scripts/libraries.tcl $(TILE_SDC)))
+$(eval $(call stage,mac_tile,pdn,pdn_tile.tcl,build/mac_tile/floorplan.odb))
+$(eval $(call stage,mac_tile,scan,scan.tcl,build/mac_tile/pdn.odb))
+$(eval $(call stage,mac_tile,global_place,global_place.tcl,build/mac_tile/scan.odb,flow/scripts/libraries.tcl flow/mac_tile/settings.tcl $(TILE_SDC)))
+$(eval $(call stage,mac_tile,place,place.tcl,build/mac_tile/global_place.odb,flow/scripts/libraries.tcl flow/scripts/fences.tcl flow/mac_tile/settings.tcl $(TILE_SDC)))
+
+$(eval $(call stage,ramona_mac,floorplan,floorplan_top.tcl,build/ramona_mac/synth.v $(TILE_VIEWS),flow/scripts/libraries.tcl $(TOP_SDC)))
+$(eval $(call stage,ramona_mac,pdn,pdn_top.tcl,build/ramona_mac/floorplan.odb))
+$(eval $(call stage,ramona_mac,scan,scan.tcl,build/ramona_mac/pdn.odb))
+$(eval $(call stage,ramona_mac,global_place,global_place.tcl,build/ramona_mac/scan.odb $(TILE_VIEWS),flow/scripts/libraries.tcl flow/ramona_mac/settings.tcl $(TOP_SDC)))
+$(eval $(call stage,ramona_mac,place,place.tcl,build/ramona_mac/global_place.odb,flow/scripts/libraries.tcl flow/scripts/fences.tcl flow/ramona_mac/settings.tcl $(TOP_SDC)))
+
+.PHONY: mac_tile-synth ramona_mac-synth
+mac_tile-synth: build/mac_tile/synth.v
+ramona_mac-synth: build/ramona_mac/synth.v
+
+# Tile views for the top
+# One corner a session, and the clock port without its driving cell, which
+# write_timing_model would otherwise add into every arc.
+build/mac_tile/views.inputs: flow/scripts/views_tile.tcl flow/scripts/libraries.tcl $(TILE_SDC) FORCE
+	$(call content_stamp)
+
+$(TILE_VIEWS) &: build/mac_tile/views.inputs build/mac_tile/place.odb
+	@mkdir -p build/mac_tile/views
+	LEVEL=mac_tile BUILD_DIR=build/mac_tile $(OPENROAD) flow/scripts/views_tile.tcl > build/mac_tile/logs/views.log 2>&1 \
+		|| { tail -30 build/mac_tile/logs/views.log; exit 1; }
+
+.PHONY: mac_tile-views
+mac_tile-views: $(TILE_VIEWS)
+
+# Continuous integration
+check-floorplan: build/mac_tile/global_place.odb
+	python3 scripts/check_floorplan.py mac_tile build/mac_tile/scan.odb build/mac_tile/global_place.odb
+
+check-floorplan-top: build/ramona_mac/global_place.odb
+	python3 scripts/check_floorplan.py ramona_mac build/ramona_mac/scan.odb build/ramona_mac/global_place.odb
+
+ci-flow: build/mac_tile/global_place.odb build/ramona_mac/synth.v check-floorplan
+
+# The floorplan check must reject a tile with a drain pin on the north edge.
+check-floorplan-rejects: build/mac_tile/global_place.odb
+	@mkdir -p build/tests
+	$(OPENROAD) tests/cases/floorplan_wrong_edge.tcl > build/tests/floorplan_wrong_edge.log 2>&1
+	! python3 scripts/check_floorplan.py mac_tile build/mac_tile/scan.odb build/tests/floorplan_wrong_edge.odb
+
+# Checks run on every landing
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

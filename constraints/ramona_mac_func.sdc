@@ -1,0 +1,91 @@
+# ramona_mac, functional mode (ps, fF)
+
+# core_clk
+create_clock -name core_clk -period 938 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# fabric_clk
+create_clock -name fabric_clk -period 2500 [get_ports fabric_clk]
+set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
+
+# Clock domain crossings
+# The clocks are asynchronous. Every crossing goes through a request and
+# acknowledge handshake whose data the sender holds, so each path is bounded
+# by one core period without clock latency and has no hold check.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk] 938
+set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk] 938
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeram views are typical only, so the macros get 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
+
+# Shift is timed in its own mode, so scan_en is held low here. The flow sets
+# scan_en_free before reading this file and leaves scan_en free and without
+# an input delay. Repair then sees the paths into SI that only shift mode
+# uses, and no functional budget is put on a pin that never toggles there.
+if {![info exists ::scan_en_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival fabric_clk]
+
+# Input stream, descriptors and core reset
+set stream_inputs [get_ports {in_valid in_data desc_valid desc_data core_rst_n}]
+set_input_delay {*}$core -max 420 $stream_inputs
+set_input_delay {*}$core -min 0 $stream_inputs
+set_output_delay {*}$core -max 420 [get_ports {in_ready desc_ready}]
+set_output_delay {*}$core -min 0 [get_ports {in_ready desc_ready}]
+
+# Result stream
+set_output_delay {*}$core -max 470 [get_ports {out_valid out_data}]
+set_output_delay {*}$core -min 0 [get_ports {out_valid out_data}]
+set_input_delay {*}$core -max 470 [get_ports out_ready]
+set_input_delay {*}$core -min 0 [get_ports out_ready]
+
+# Fault output
+set_output_delay {*}$core -max 330 [get_ports safety_fault]
+set_output_delay {*}$core -min 0 [get_ports safety_fault]
+
+# AHB-Lite and fabric reset
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready fabric_rst_n}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata ahb_hresp}]
+set_input_delay {*}$fabric -max 1250 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 1250 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# Scan ports
+# Chains 0 to 18 run on core_clk and chain 19 on fabric_clk. The tester uses
+# them only in shift mode. Here they get 300 ps outside the block in and
+# 200 ps out, which leaves about 300 ps and 180 ps to cross the north band to
+# the farthest tile within the tile's budgets (600 ps in, 380 ps out).
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]
+    scan_in[17] scan_in[18]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]
+    scan_out[16] scan_out[17] scan_out[18]}]
+set_input_delay {*}$core -max 300 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 200 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 300 [get_ports {scan_in[19]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$fabric -max 200 [get_ports {scan_out[19]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]

@@ -1,0 +1,64 @@
+# ramona_mac, scan shift mode (ps, fF)
+
+# core_clk
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# fabric_clk
+create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
+set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
+
+# Clock domain crossings
+# The tester runs both clocks at 10 ns, but no chain mixes the domains and
+# the functional crossings stay asynchronous. They keep the bound of the
+# functional mode and no hold check.
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk] 938
+set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk] 938
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeram views are typical only, so the macros get 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
+
+# Shift mode is defined by scan_en held high.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival fabric_clk]
+
+# Core ports
+# Every port gets the tester's 3 ns each way.
+set core_inputs [get_ports {in_valid in_data desc_valid desc_data core_rst_n out_ready
+    scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+    scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
+set core_outputs [get_ports {in_ready desc_ready out_valid out_data safety_fault
+    scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]
+    scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16]
+    scan_out[17] scan_out[18]}]
+set_input_delay {*}$core -max 3000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 3000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# Fabric ports
+set fabric_inputs [get_ports {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready fabric_rst_n
+    scan_in[19]}]
+set fabric_outputs [get_ports {ahb_hreadyout ahb_hrdata ahb_hresp scan_out[19]}]
+set_input_delay {*}$fabric -max 3000 $fabric_inputs
+set_input_delay {*}$fabric -min 0 $fabric_inputs
+set_output_delay {*}$fabric -max 3000 $fabric_outputs
+set_output_delay {*}$fabric -min 0 $fabric_outputs

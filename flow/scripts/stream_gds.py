@@ -1,0 +1,61 @@
+# Streams the routed DEF to GDS with the kit's cell layouts, keeping the cells
+# as instances. Run with klayout -zz -rd def_file=... -rd out_file=...
+# -rd design=... -r flow/scripts/stream_gds.py
+import os
+import sys
+
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+cell_libraries = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds") for flavor in ("L", "R", "SL")]
+
+# Technology
+# The platform's .lyt holds the layer map, but its LEF paths are relative and
+# klayout resolves them from the DEF's folder, where a DEF streamed from
+# elsewhere would silently lose its vias. Absolute paths avoid that.
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + [
+    os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in ("L", "R", "SL")
+]
+options.lefdef_config.read_lef_with_def = False
+
+# Routed design
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+if top is None:
+    sys.exit(f"{def_file} has no cell {design}")
+
+# Cell layouts
+# Only the cells that the kit draws are cleared of their LEF shapes, so the
+# via cells made from the DEF stay as they are.
+kit_cells = set()
+for path in cell_libraries:
+    library = pya.Layout()
+    library.read(path)
+    kit_cells.update(cell.name for cell in library.each_cell())
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and cell.name in kit_cells:
+        cell.clear()
+for path in cell_libraries:
+    layout.read(path)
+
+streamed = pya.Layout()
+streamed.dbu = layout.dbu
+streamed.create_cell(design).copy_tree(top)
+
+# Checks
+empty = sorted(cell.name for cell in streamed.each_cell() if cell.is_empty())
+orphans = sorted(cell.name for cell in streamed.each_cell() if cell.name != design and cell.parent_cells() == 0)
+via_cells = sum(1 for cell in streamed.each_cell() if cell.name not in kit_cells and cell.name != design)
+print(f"Cells: {streamed.cells()}, of which {via_cells} via cells")
+if empty or orphans:
+    print(f"Empty cells: {empty[:20]}")
+    print(f"Orphan cells: {orphans[:20]}")
+    sys.exit(1)
+if via_cells == 0:
+    sys.exit("no via cells came from the DEF")
+
+streamed.write(out_file)
