@@ -60,7 +60,7 @@ endef
 
 TILE_SDC := constraints/mac_tile_flow.sdc constraints/mac_tile_func.sdc
 TOP_SDC := constraints/ramona_mac_flow.sdc constraints/ramona_mac_func.sdc
-TILE_VIEWS := build/mac_tile/views/mac_tile.lef build/mac_tile/views/mac_tile_SS.lib
+TILE_VIEWS := build/mac_tile/views/mac_tile.lef $(foreach corner,SS TT FF,build/mac_tile/views/mac_tile_$(corner).lib)
 
 $(eval $(call stage,mac_tile,floorplan,floorplan_tile.tcl,build/mac_tile/synth.v,flow/scripts/libraries.tcl $(TILE_SDC)))
 $(eval $(call stage,mac_tile,pdn,pdn_tile.tcl,build/mac_tile/floorplan.odb))
@@ -86,8 +86,10 @@ build/mac_tile/views.inputs: flow/scripts/views_tile.tcl flow/scripts/libraries.
 
 $(TILE_VIEWS) &: build/mac_tile/views.inputs build/mac_tile/place.odb
 	@mkdir -p build/mac_tile/views
-	LEVEL=mac_tile BUILD_DIR=build/mac_tile $(OPENROAD) flow/scripts/views_tile.tcl > build/mac_tile/logs/views.log 2>&1 \
-		|| { tail -30 build/mac_tile/logs/views.log; exit 1; }
+	for corner in SS TT FF; do \
+		CORNER=$$corner LEVEL=mac_tile BUILD_DIR=build/mac_tile $(OPENROAD) flow/scripts/views_tile.tcl \
+			> build/mac_tile/logs/views_$$corner.log 2>&1 || { tail -30 build/mac_tile/logs/views_$$corner.log; exit 1; }; \
+	done
 
 .PHONY: mac_tile-views
 mac_tile-views: $(TILE_VIEWS)
@@ -99,7 +101,7 @@ check-floorplan: build/mac_tile/global_place.odb
 check-floorplan-top: build/ramona_mac/global_place.odb
 	python3 scripts/check_floorplan.py ramona_mac build/ramona_mac/scan.odb build/ramona_mac/global_place.odb
 
-ci-flow: build/mac_tile/global_place.odb build/ramona_mac/synth.v check-floorplan
+ci-flow: build/mac_tile/global_place.odb build/ramona_mac/synth.v $(TILE_VIEWS) check-floorplan
 
 # The floorplan check must reject a tile with a drain pin on the north edge.
 check-floorplan-rejects: build/mac_tile/global_place.odb

@@ -106,6 +106,18 @@ module core_regs (
       write_ack <= 1'b0;
   end
 
+  // Pattern dispatch, registered because the sequencer is far from here. The
+  // loader's pending count rises in the same cycle, and it keeps a later
+  // signature out, so the dispatch still wins.
+  logic pattern_dispatched;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pattern_dispatched <= 1'b0;
+    else
+      pattern_dispatched <= pattern_dispatch;
+  end
+
   // Registers kept through a core reset alone
   always_ff @(posedge clk) begin
     if (power_on) begin
@@ -120,7 +132,7 @@ module core_regs (
         test_enable <= write_value[0];
 
       // A pattern load dispatched in the same cycle wins over a new signature.
-      if (pattern_dispatch) begin
+      if (pattern_dispatched) begin
         sig_valid <= 1'b0;
       end else if (commit && write_kind == WriteSignature && !pattern_pending) begin
         sig_valid <= 1'b1;

@@ -515,9 +515,7 @@ module ramona_mac #(
   );
 
   // Tiles, physical columns 0 to 7 from west to east
-  mac_tile #(
-    .CONTEXTS (CONTEXTS)
-  ) u_tile0 (
+  mac_tile u_tile0 (
     .core_clk   (core_clk),
     .core_rst_n (core_alive),
     .step_valid (tile_valid[0]),
@@ -543,9 +541,7 @@ module ramona_mac #(
     .scan_out   (scan_out[1:0])
   );
 
-  mac_tile #(
-    .CONTEXTS (CONTEXTS)
-  ) u_tile1 (
+  mac_tile u_tile1 (
     .core_clk   (core_clk),
     .core_rst_n (core_alive),
     .step_valid (tile_valid[1]),
@@ -571,9 +567,7 @@ module ramona_mac #(
     .scan_out   (scan_out[3:2])
   );
 
-  mac_tile #(
-    .CONTEXTS (CONTEXTS)
-  ) u_tile2 (
+  mac_tile u_tile2 (
     .core_clk   (core_clk),
     .core_rst_n (core_alive),
     .step_valid (tile_valid[2]),
@@ -599,9 +593,7 @@ module ramona_mac #(
     .scan_out   (scan_out[5:4])
   );
 
-  mac_tile #(
-    .CONTEXTS (CONTEXTS)
-  ) u_tile3 (
+  mac_tile u_tile3 (
     .core_clk   (core_clk),
     .core_rst_n (core_alive),
     .step_valid (tile_valid[3]),
@@ -627,9 +619,7 @@ module ramona_mac #(
     .scan_out   (scan_out[7:6])
   );
 
-  mac_tile #(
-    .CONTEXTS (CONTEXTS)
-  ) u_tile4 (
+  mac_tile u_tile4 (
     .core_clk   (core_clk),
     .core_rst_n (core_alive),
     .step_valid (tile_valid[4]),
@@ -655,9 +645,7 @@ module ramona_mac #(
     .scan_out   (scan_out[9:8])
   );
 
-  mac_tile #(
-    .CONTEXTS (CONTEXTS)
-  ) u_tile5 (
+  mac_tile u_tile5 (
     .core_clk   (core_clk),
     .core_rst_n (core_alive),
     .step_valid (tile_valid[5]),
@@ -683,9 +671,7 @@ module ramona_mac #(
     .scan_out   (scan_out[11:10])
   );
 
-  mac_tile #(
-    .CONTEXTS (CONTEXTS)
-  ) u_tile6 (
+  mac_tile u_tile6 (
     .core_clk   (core_clk),
     .core_rst_n (core_alive),
     .step_valid (tile_valid[6]),
@@ -711,9 +697,7 @@ module ramona_mac #(
     .scan_out   (scan_out[13:12])
   );
 
-  mac_tile #(
-    .CONTEXTS (CONTEXTS)
-  ) u_tile7 (
+  mac_tile u_tile7 (
     .core_clk   (core_clk),
     .core_rst_n (core_alive),
     .step_valid (tile_valid[7]),

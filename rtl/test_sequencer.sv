@@ -191,7 +191,17 @@ module test_sequencer (
   end
 
   // Signature read, two cycles from sig_sel to sig_byte
+  // The tested column is copied a cycle late for the signature select, so that
+  // the south band's byte mux gets a register of its own near it.
+  logic [2:0] sig_column;
   logic [7:0] sig_byte_column;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sig_column <= '0;
+    else
+      sig_column <= test_column;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -202,7 +212,7 @@ module test_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    sig_byte_column <= sig_byte[test_column];
+    sig_byte_column <= sig_byte[sig_column];
     if (test_running && test_cycle >= SigShiftFirst && test_cycle <= SigShiftLast)
       signature <= {sig_byte_column, signature[63:8]};
   end
