@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/ramona_mac/config.mk",
     "sdc": [
-      "constraints/ramona_mac_func.sdc",
-      "constraints/ramona_mac_shift.sdc"
+      "constraints/ramona_mac_func.sdc"
     ]
   },
   "goal": {

@@ -58,8 +58,7 @@
   "flow": {
     "config": "flow/mac_tile/config.mk",
     "sdc": [
-      "constraints/mac_tile_func.sdc",
-      "constraints/mac_tile_shift.sdc"
+      "constraints/mac_tile_func.sdc"
     ]
   },
   "goal": {

@@ -92,14 +92,20 @@ one place.
      - 2,500
 
 A tile is estimated at about 26,000 cells and the top logic at about 19,000,
-which puts the block at about 227,000 cells. The preload table estimate comes
+which puts the block at about 227,000 cells. The first synthesis gives 22,353
+cells for the tile and 28,383 for the top's own logic, about 207,000 in all.
+The top is over its estimate mostly in the drain network (7,800 cells, the
+chain registers and their load selection), the preload table and the output
+buffer. The preload table estimate comes
 from its 8 × 7 × 32 = 1,792 flip-flops and an 8:1 read selection of 224 bits.
 
 The number of contexts per lane (``CONTEXTS``) moves the tile size more than
 anything else. Each context adds 32 flip-flops and an input to three read
 multiplexers in each of the eight lanes. The parameter may be set from 4 to 8
 and is planned at 8. Its value is taken from the first synthesis as the one
-whose tile comes nearest 26,000 cells. Throughput does not depend on it.
+whose tile comes nearest 26,000 cells. At 8, the largest allowed value, the
+tile has 22,353 cells, so ``CONTEXTS`` stays at 8. Throughput does not depend
+on it.
 
 Operation
 ---------
@@ -550,9 +556,25 @@ The sizes follow from the synthesized tile area:
   the spine.
 * Outline height = 168 um + 2 × 16 um = 200 um.
 
-The tile width and the outline come from synthesis and are fixed at RTL
-freeze. Band heights and channel widths are then set from the congestion map
-of the first global route.
+The first synthesis at ``CONTEXTS`` = 8 gives these figures (flow run
+``tile-place-1`` and ``top-place-1`` in the run table):
+
+* The tile has 22,353 cells and 2,930.5 um² of cell area. The scan swap adds
+  3,515 × 0.0729 = 256.2 um² and the taps 45.1 um², so 3,231.8 um² must sit
+  at 57%. That needs 5,669.8 um² of core, 33.98 um wide at 166.86 um of rows.
+  We round up to 630 sites (34.02 um) and add 0.54 um on each side, so the
+  tile is 35.10 × 168 um. It places at 56.9% after the swap and 59.0% after
+  placement repair.
+* The outline is 431.12 × 202.5 um (2.13:1). From the south, a 16.2 um band,
+  168 um of tiles and spine, and a 16.14 um band, with 1.08 um of margin all
+  round. From the west, a 12 um logic strip, the pattern macro (16.72 um) with
+  2 um halos, four tiles with 6 um channels, a 10 um strip, the two macro
+  columns (2 × 16.72 um) 4 um apart, another 10 um strip, four more tiles, and
+  4 um at the east edge.
+
+Channels hold no cells. A cell there could reach the bands only across a
+tile, over which the top has no east-west layer. Each tile has a 3 um halo on
+its east and west sides for that reason.
 
 Power
 -----

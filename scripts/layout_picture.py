@@ -53,9 +53,9 @@ def main():
         view.set_layer_properties(iterator, layer)
         iterator.next()
 
-    view.zoom_fit()
-    box = view.box()
-    height = int(options.width * box.height() / max(box.width(), 1e-9))
+    box = view.cellview(0).layout().top_cell().dbbox()
+    height = int(options.width * box.height() / box.width())
+    view.zoom_box(box.enlarged(box.width() * 0.01, box.height() * 0.01))
     view.save_image(options.png, options.width, height)
     print("wrote %s (%d x %d)" % (options.png, options.width, height))
 

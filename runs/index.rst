@@ -1,0 +1,63 @@
+Runs
+====
+
+One row per run that reached a stage worth keeping. Setup figures are at SS
+(0.63 V, 100 C) with 5% derates and the 30 ps setup uncertainty, with scan
+flip-flops and clock gates in. Clocks are ideal until a clock tree is built,
+so no hold figure is given before that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area, utilization
+     - commit
+   * - tile-place-1
+     - ``mac_tile``
+     - placement
+     - -2.8
+     - -22.5
+     - 
+     - 
+     - 
+     - 3,349 um², 59%
+     - ba536b5
+   * - top-place-1
+     - ``ramona_mac``
+     - placement
+     - -106.0
+     - -1,520
+     - 
+     - 
+     - 
+     - 59,624 um², 69% (tiles and macros included)
+     - ba536b5
+   * - top-groute-1
+     - ``ramona_mac``
+     - global route (trial)
+     - 
+     - 
+     - 
+     - 15,676 then 8,788
+     - 
+     - 
+     - ba536b5
+   * - top-place-2
+     - ``ramona_mac``
+     - placement
+     - -19.2
+     - -170
+     - 
+     - 
+     - 
+     - 59,624 um², 69%
+     - 51182d5
+
+Records: top-place-1.rst, top-groute-1.rst and function-1.rst beside this table.

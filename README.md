@@ -1,0 +1,95 @@
+# Ramona-MAC
+
+Ramona-MAC is an INT8 multiply-accumulate array with online column self-test,
+built as an ASAP7 hard macro for a vision accelerator at 1.066 GHz. Eight
+hardened `mac_tile` columns of eight MAC lanes each carry seven logical
+columns, so 56 signed 8 x 8 products are added into 32-bit accumulators every
+cycle. The eighth column is isolated in turn, fed 256 stored test vectors
+during scheduler-marked idle slots, and its 64-bit signature is compared
+against an expected value; a mismatch retires the column for good and raises
+`safety_fault`. The top level `ramona_mac` adds the operand and result
+streams, the descriptor scoreboard, seven SRAM macros and an AHB-Lite register
+slave on its own clock.
+
+![Placed top level](doc/images/ramona_mac_placed.png)
+
+The design is **not signed off**. Both levels are placed; clock trees,
+routing, GDS and the full sign-off run are still open (see Status).
+
+## Targets and measured results
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile -2.8 ps, top -19.2 ps (placed, ideal clocks) | tile-place-1, top-place-2 (runs/) |
+| sustained throughput, test slots included | >= 56 MACs per cycle | 56.000 | bench `workload`, 51182d5 |
+| results with four test slots against none | same words, same cycles | equal over 2,275 words | bench `workload`, 51182d5 |
+| back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 51182d5 |
+| activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 51182d5 |
+| SLVT share of cells | <= 35% | tile 0.1%, top 0.2% (placed) | tile-place-1, top-place-2 |
+| tile starting utilization | 57% | 56.9% after the scan swap | tile-place-1 |
+| clock insertion delay, skew | <= 595 ps, <= 100 ps | not measured yet | |
+| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | not measured yet | |
+| hold at FF | >= 0 | not measured yet | |
+| tile cells (estimate 26,000) | size limit 52,000 x 1.5 | 22,353 after synthesis | tile-place-1 |
+| top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,383 after synthesis | top-place-2 |
+| RTL line and branch coverage | >= 90% | 99.0% lines, 98.6% branches | signoff coverage, 648f503 (function-1) |
+| mutants caught | 85% of 30, 70% of 20 control | pass, 4 survivors listed in runs/ | signoff mutants, 648f503 (function-1) |
+
+## Running it
+
+The project needs the tools installed on the ASAP7 design machine:
+OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`) with its ASAP7
+platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
+KLayout's Python module, and the `signoff` command, which is the project's
+sign-off and is not part of this repository.
+
+The test command, which CI runs on every landing:
+
+    make ci
+
+It checks the model and the generated cases, runs `signoff run --only
+lock,design,bench,coverage,mutants` on the top and `lock,design,bench` on the
+tile, takes the tile through global placement and the top through synthesis
+with `make ci-flow`, holds the placed tile to the floorplan targets
+(`scripts/check_floorplan.py`, which must also reject a pin on the wrong
+edge), and runs `signoff run --early` at both levels. Build products go under
+`build/`.
+
+Stages by level: `make mac_tile-synth`, `mac_tile-floorplan`, `mac_tile-pdn`,
+`mac_tile-scan`, `mac_tile-global_place`, `mac_tile-place`, `mac_tile-views`,
+and the same with `ramona_mac-`. Each stage saves a database under
+`build/LEVEL/` and reruns only when the content of its inputs changes.
+
+## Layout of the repository
+
+| path | contents |
+|---|---|
+| `doc/` | specification, interface, design review table, integration notes |
+| `rtl/` | SystemVerilog, one module per file |
+| `sim/` | behavioural models of the two SRAM macros (a write replaces the word) |
+| `model/` | Python reference model, case generator, online-test coverage check |
+| `tb/`, `tests/cases/` | self-checking testbench and its generated cases |
+| `constraints/` | SDC by level and mode (`func`, `shift`), and the flow's variant |
+| `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
+| `signoff/` | sign-off configurations; `*.limits.toml` are the specification's |
+| `scripts/` | CI runner, floorplan check, layout picture |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Status
+
+Closed: specification and interface, review table, reference model, RTL of
+both levels, a testbench of twelve runs that all pass, coverage and mutants,
+constraints for both modes at both levels, and the flow through placement at
+both levels with the floorplan check.
+
+Open, in the order they will be taken up:
+
+- Scan chains stitched by location, the scan shift simulation, clock trees,
+  routing and GDS at both levels, and the tile's hand-off views from the
+  routed database.
+- The first complete `signoff run` at both levels, its figures in
+  `runs/signoff.csv`, and every miss listed in `signoff/pending`.
+- The project's own scripts for what `signoff` does not measure: clock
+  insertion and skew over all sinks, SLVT share, flat timing across the
+  hierarchy, and a four-state reset simulation.
+- RTL freeze, which has not been declared.
