@@ -5,7 +5,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
 foreach group {AO INVBUF OA SEQ SIMPLE} {
     foreach flavor {LVT RVT SLVT} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*]
+        # The platform ships two releases of some FF views; the older one is the flow's.
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*]] 0]
     }
 }
 
