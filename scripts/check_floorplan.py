@@ -184,6 +184,13 @@ def main():
         if plan["supply_pins"]:
             check(pin_layers == plan["supply_pins"], f"{net.getName()} block pins on {sorted(pin_layers)}")
 
+    # Supply pins of every cell and macro on a supply net
+    floating = [f"{inst.getName()}/{iterm.getMTerm().getName()}" for inst in block.getInsts()
+                for iterm in inst.getITerms()
+                if iterm.getSigType() in ("POWER", "GROUND")
+                and (iterm.getNet() is None or iterm.getNet().getSigType() not in ("POWER", "GROUND"))]
+    check(not floating, f"{len(floating)} supply pins off the supply nets {floating[:3]}")
+
     # M9 over the spine at half the die's pitch
     if level == "ramona_mac":
         spine = [inst.getBBox() for inst in macros if inst.getName().startswith(("u_feeder/", "u_packer/"))]

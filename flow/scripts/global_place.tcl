@@ -13,4 +13,6 @@ buffer_ports
 # to no fence, so the placer would push them out of the lanes.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 report_design_area
+# Supplies of the buffers added here
+global_connect
 write_db $::env(BUILD_DIR)/global_place.odb

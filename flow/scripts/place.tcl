@@ -19,6 +19,8 @@ join_fences
 detailed_placement -max_displacement {500 400}
 optimize_mirroring
 check_placement -verbose
+# Supplies of the buffers added here
+global_connect
 write_db $::env(BUILD_DIR)/place.odb
 
 # Placed timing at SS
