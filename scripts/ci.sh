@@ -39,6 +39,10 @@ step cases_unchanged cases_unchanged
 step online_test_coverage python3 model/check_online_test.py
 step_fails online_test_coverage_rejects python3 model/check_online_test.py --without-drains
 
+# Four-state reset, and the same run without a reset, which must fail
+step four_state_reset bash scripts/four_state_reset.sh
+step_fails four_state_reset_rejects bash scripts/four_state_reset.sh +no_reset
+
 # Function at both levels
 step top_function signoff run signoff/ramona_mac.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_function
 step tile_function signoff run signoff/mac_tile.toml --only lock,design,bench -j 8 --out build/ci/signoff_tile_function
