@@ -52,7 +52,8 @@ lock,design,bench,coverage,mutants` on the top and `lock,design,bench` on the
 tile, takes the tile through global placement and the top through synthesis
 with `make ci-flow`, holds the placed tile to the floorplan targets
 (`scripts/check_floorplan.py`, which must also reject a pin on the wrong
-edge), and runs `signoff run --early` at both levels. Build products go under
+edge), runs the four-state reset simulation, and runs `signoff run --early`
+at both levels. A clean run takes about 15 minutes. Build products go under
 `build/`.
 
 Stages by level: `make mac_tile-synth`, `mac_tile-floorplan`, `mac_tile-pdn`,
@@ -80,7 +81,9 @@ and the same with `ramona_mac-`. Each stage saves a database under
 Closed: specification and interface, review table, reference model, RTL of
 both levels, a testbench of twelve runs that all pass, coverage and mutants,
 constraints for both modes at both levels, and the flow through placement at
-both levels with the floorplan check.
+both levels with the floorplan check, and a four-state reset simulation in
+Icarus (`scripts/four_state_reset.sh`) in which no control output is unknown
+after reset.
 
 Open, in the order they will be taken up:
 
@@ -90,6 +93,6 @@ Open, in the order they will be taken up:
 - The first complete `signoff run` at both levels, its figures in
   `runs/signoff.csv`, and every miss listed in `signoff/pending`.
 - The project's own scripts for what `signoff` does not measure: clock
-  insertion and skew over all sinks, SLVT share, flat timing across the
-  hierarchy, and a four-state reset simulation.
+  insertion and skew over all sinks, SLVT share and flat timing across the
+  hierarchy.
 - RTL freeze, which has not been declared.
