@@ -45,7 +45,7 @@ so no hold figure is given before that.
      - 
      - 
      - 
-     - 15,676 then 8,788
+     - 15,676, then 8,788, then 917 on top-place-2
      - 
      - 
      - ba536b5

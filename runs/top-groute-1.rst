@@ -19,5 +19,21 @@ Three changes followed in the floorplan script: tiles get 3 um halos on their
 east and west sides so that the channels hold no cells, the tile and top scan
 pins move to the north end of the east edges, and the 128 pattern write-data
 buffers are fenced into the north band above the west zone. A second trial
-route, before all three were in, dropped to 8,788. The top has not been
-routed globally since the fixes, which is the first step of its next run.
+route, before all three were in, dropped to 8,788.
+
+A third trial on top-place-2 (commit 51182d5 with the supply fix of the
+following commits, same global route settings: layer adjustment 0.25 on M2 to
+M7, five congestion iterations) ended at 917::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2      940248     192389   20.46%      3 / 0 / 108
+    M4      901146     207397   23.01%      2 / 0 / 349
+    M6      684063     129140   18.88%      1 / 0 / 444
+    Total   5282513    819754   15.52%      6 / 5 / 917
+
+Nine nets hold almost all of it. One buffered net (``net8550``) overflows in
+242 gcells and eight others in about 60 each, all between x = 160 and 200 um
+and y = 100 and 200 um, where the westernmost east tile meets the spine. They
+are repair buffers whose nets still cross a tile, so the next run must keep
+repair buffers out of the tile columns or route those nets around them in the
+bands.
