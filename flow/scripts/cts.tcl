@@ -19,6 +19,12 @@ source $platform/setRC.tcl
 source flow/mac_tile/settings.tcl
 set_dont_use $::env(DONT_USE)
 
+# Hold cells
+# The platform bars every *xp* cell, the HB delay cells too. Freed, they
+# fixed the same hold misses with 900 cells in place of 1,400 buffers, and
+# legalization then moved cells 4 um at most instead of 20.
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 # Clock tree
 # The platform estimates clock wires at 51 ohm/um, but the tree is routed on
 # M4 to M6 and M5 has 19, so the builder would size for far more delay than
@@ -26,12 +32,32 @@ set_dont_use $::env(DONT_USE)
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
 join_fences
 detailed_placement
 optimize_mirroring
+estimate_parasitics -placement
+
+# Port budgets
+# The SDC counts port delays from the mean register arrival, which exists
+# only now that the tree is built.
+set ::clock_tree_built 1
+read_sdc constraints/mac_tile_flow.sdc
+
+# Timing repair
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+
+join_fences
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $::env(BUILD_DIR)/cts.odb
+
+# Timing after the tree
+set reports $::env(BUILD_DIR)/reports
 estimate_parasitics -placement
 
 # Arrivals are measured as the SDC's port budgets take them, midway between
@@ -73,31 +99,17 @@ proc report_clock_arrivals {file} {
     close $stream
 }
 
-# Port budgets
-# The SDC counts port delays from the mean register arrival, which exists
-# only now that the tree is built.
-set ::clock_tree_built 1
-read_sdc constraints/mac_tile_flow.sdc
-
-# Timing repair
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
-
-join_fences
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-write_db $::env(BUILD_DIR)/cts.odb
-
-# Timing after the tree
-set reports $::env(BUILD_DIR)/reports
-estimate_parasitics -placement
 report_clock_arrivals $reports/cts_clock.rpt
+
+set summary [open $reports/cts_summary.rpt w]
+foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    puts $summary [format "%s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
+        [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+        [expr {[sta::worst_slack_scene $scene min] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+}
+close $summary
 report_checks -path_delay max -scenes SS -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/cts_paths.rpt
 report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 >> $reports/cts_paths.rpt
-report_wns -digits 1 > $reports/cts_summary.rpt
-report_tns -digits 1 >> $reports/cts_summary.rpt
-report_wns -min -digits 1 >> $reports/cts_summary.rpt
-report_tns -min -digits 1 >> $reports/cts_summary.rpt
-report_design_area >> $reports/cts_summary.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/cts_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_design_area

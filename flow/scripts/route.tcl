@@ -18,10 +18,15 @@ read_sdc constraints/mac_tile_flow.sdc
 source $platform/setRC.tcl
 source flow/mac_tile/settings.tcl
 set_dont_use $::env(DONT_USE)
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set reports $::env(BUILD_DIR)/reports
 
 # Global route
-set_global_routing_layer_adjustment M2-M6 0.25
+# Most pins are reached on M2, so it keeps the most headroom, and M4 to M6
+# take the longer wires.
+foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair after global route
@@ -40,7 +45,7 @@ report_checks -path_delay min -scenes FF -format slack_only -digits 1 >> $report
 
 # Detailed route
 set_thread_count 4
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 write_db $::env(BUILD_DIR)/route.odb
 
 # Fill

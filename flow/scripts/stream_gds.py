@@ -1,10 +1,15 @@
-# Streams the routed DEF to GDS with the kit's cell layouts, keeping the cells
-# as instances. Run with klayout -zz -rd def_file=... -rd out_file=...
-# -rd design=... -r flow/scripts/stream_gds.py
+# klayout -zz -rd def_file=DEF -rd out_file=GDS -rd design=TOP -r stream_gds.py
 import os
 import sys
 
 import pya
+
+
+# klayout exits with 0 after sys.exit with a message, so print it and exit 1.
+def fail(message):
+    print(f"ERROR: {message}", file=sys.stderr)
+    sys.exit(1)
+
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 cell_libraries = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds") for flavor in ("L", "R", "SL")]
@@ -26,7 +31,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"{def_file} has no cell {design}")
+    fail(f"{def_file} has no cell {design}")
 
 # Cell layouts
 # Only the cells that the kit draws are cleared of their LEF shapes, so the
@@ -52,10 +57,8 @@ orphans = sorted(cell.name for cell in streamed.each_cell() if cell.name != desi
 via_cells = sum(1 for cell in streamed.each_cell() if cell.name not in kit_cells and cell.name != design)
 print(f"Cells: {streamed.cells()}, of which {via_cells} via cells")
 if empty or orphans:
-    print(f"Empty cells: {empty[:20]}")
-    print(f"Orphan cells: {orphans[:20]}")
-    sys.exit(1)
+    fail(f"empty cells {empty[:20]}, orphan cells {orphans[:20]}")
 if via_cells == 0:
-    sys.exit("no via cells came from the DEF")
+    fail("no via cells came from the DEF")
 
 streamed.write(out_file)

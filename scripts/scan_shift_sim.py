@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+"""Shift a random pattern through every scan chain of a tile netlist in Icarus."""
+import argparse
+import os
+import random
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+FLAVORS = ("L", "R", "SL")
+PERIOD_NS = 10
+EXTRA_CYCLES = 256
+
+
+def cell_models(kit, path):
+    """The kit's RVT models, renamed for every flavor in the netlist."""
+    primitives, modules = {}, []
+    for source in sorted(kit.glob("asap7sc7p5t_*_RVT_TT_*.v")) + [kit / "empty.v"]:
+        text = source.read_text()
+        for match in re.finditer(r"^primitive\s+(\w+).*?^endprimitive", text, re.M | re.S):
+            primitives.setdefault(match.group(1), match.group(0))
+        for body in re.findall(r"^module\s+\w+_ASAP7_75t_R\b.*?^endmodule", text, re.M | re.S):
+            # Zero-delay flops race through the clock tree's buffers, so QN
+            # gets 100 ps to settle after the edge.
+            modules.append(body.replace("buf (QN, int_fwire_IQN);", "buf #0.1 (QN, int_fwire_IQN);"))
+    if not any(body.startswith("module SDFHx1_") and "#0.1" in body for body in modules):
+        sys.exit("FAIL: the kit's SDFHx1 model no longer has the expected QN buffer")
+    lines = ["`timescale 1ns/10ps"] + list(primitives.values())
+    for flavor in FLAVORS:
+        lines += [re.sub(r"^(module\s+\w+_ASAP7_75t_)R\b", rf"\g<1>{flavor}", body) for body in modules]
+    path.write_text("\n\n".join(lines) + "\n")
+
+
+def top_ports(netlist, top):
+    """{name: (direction, width)} from the top module's declarations."""
+    body = re.search(rf"^module\s+{top}\b.*?^endmodule", netlist, re.M | re.S)
+    if not body:
+        sys.exit(f"no module {top} in the netlist")
+    ports = {}
+    for direction, msb, lsb, names in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", body.group(0), re.M):
+        width = abs(int(msb) - int(lsb)) + 1 if msb else 1
+        for name in names.split(","):
+            ports[name.strip()] = (direction, width)
+    return ports
+
+
+def testbench(path, top, ports, chains, cycles):
+    connections, drives = [], []
+    for name, (direction, width) in sorted(ports.items()):
+        declared = f"[{width - 1}:0] " if width > 1 else ""
+        if direction == "output":
+            drives.append(f"    wire {declared}{name};")
+        elif name not in ("core_clk", "scan_en", "scan_in"):
+            drives.append(f"    reg {declared}{name} = 0;")
+        connections.append(f"        .{name}({name})")
+    path.write_text(f"""`timescale 1ns/10ps
+module scan_shift_tb;
+    reg core_clk = 0;
+    reg scan_en = 1;
+    reg [{chains - 1}:0] scan_in = 0;
+    reg [{chains - 1}:0] pattern [0:{cycles - 1}];
+{chr(10).join(drives)}
+    integer cycle;
+
+    {top} dut (
+{(',' + chr(10)).join(connections)}
+    );
+
+    always #{PERIOD_NS / 2} core_clk = ~core_clk;
+
+    initial begin
+        $readmemb("pattern.mem", pattern);
+        for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
+            @(negedge core_clk);
+            $display("OUT %0d %b", cycle, scan_out);
+            scan_in = pattern[cycle];
+        end
+        $finish;
+    end
+endmodule
+""")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist", type=Path)
+    parser.add_argument("--top", default="mac_tile")
+    parser.add_argument("--work", type=Path, default=Path("build/mac_tile/scan_sim"))
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+
+    netlist = args.netlist.read_text()
+    ports = top_ports(netlist, args.top)
+    for name in ("core_clk", "scan_en", "scan_in", "scan_out"):
+        if name not in ports:
+            sys.exit(f"FAIL: {args.top} has no port {name}")
+    chains = ports["scan_in"][1]
+    if ports["scan_out"][1] != chains:
+        sys.exit("FAIL: scan_in and scan_out differ in width")
+    flops = len(re.findall(r"^\s*SDFH\w+\s", netlist, re.M))
+    cycles = flops + EXTRA_CYCLES
+
+    # Testbench
+    args.work.mkdir(parents=True, exist_ok=True)
+    kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
+    cell_models(kit, args.work / "cells.v")
+    testbench(args.work / "scan_shift_tb.v", args.top, ports, chains, cycles)
+    # A sparse pattern keeps most flops steady from cycle to cycle, which
+    # cuts the logic's activity and the run time several times over.
+    generator = random.Random(args.seed)
+    pattern = [[int(generator.random() < 0.125) for _ in range(chains)] for _ in range(cycles)]
+    (args.work / "pattern.mem").write_text("".join("".join(str(bit) for bit in reversed(row)) + "\n" for row in pattern))
+
+    # Simulation
+    compile_log = subprocess.run(["iverilog", "-o", "scan_shift.vvp", "scan_shift_tb.v", "cells.v", str(args.netlist.resolve())],
+                                 cwd=args.work, capture_output=True, text=True)
+    if compile_log.returncode:
+        sys.exit(f"FAIL: iverilog\n{compile_log.stderr[-3000:]}")
+    run = subprocess.run(["vvp", "-n", "scan_shift.vvp"], cwd=args.work, capture_output=True, text=True)
+    (args.work / "scan_shift.log").write_text(run.stdout + run.stderr)
+    observed = {}
+    for cycle, bits in re.findall(r"^OUT (\d+) ([01xz]+)$", run.stdout, re.M):
+        observed[int(cycle)] = bits[::-1]
+    if run.returncode or len(observed) != cycles:
+        sys.exit(f"FAIL: vvp stopped after {len(observed)} of {cycles} cycles")
+
+    # Each stage inverts, so a chain of L flops returns its input L cycles
+    # later, inverted when L is odd.
+    failed = False
+    lengths = []
+    for chain in range(chains):
+        sent = [row[chain] for row in pattern]
+        seen = [observed[cycle][chain] for cycle in range(cycles)]
+        found = None
+        for length in range(1, flops + 1):
+            if all(seen[cycle] == str(sent[cycle - length] ^ (length & 1)) for cycle in range(length, cycles)):
+                found = length
+                break
+        if found is None:
+            unknown = sum(bit not in "01" for bit in seen[-EXTRA_CYCLES:])
+            print(f"FAIL: chain {chain} does not return its pattern ({unknown} of the last {EXTRA_CYCLES} bits unknown)")
+            failed = True
+        else:
+            print(f"chain {chain}: {found} flops, pattern returned{' inverted' if found & 1 else ''}")
+            lengths.append(found)
+    if not failed and sum(lengths) != flops:
+        print(f"FAIL: the chains hold {sum(lengths)} flops, the netlist {flops}")
+        failed = True
+    print("SCAN SHIFT FAIL" if failed else f"SCAN SHIFT PASS: {chains} chains, {flops} flops")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
