@@ -36,7 +36,7 @@ def top_ports(netlist, top):
     """{name: (direction, width)} from the top module's declarations."""
     body = re.search(rf"^module\s+{top}\b.*?^endmodule", netlist, re.M | re.S)
     if not body:
-        sys.exit(f"no module {top} in the netlist")
+        sys.exit(f"FAIL: no module {top} in the netlist")
     ports = {}
     for direction, msb, lsb, names in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", body.group(0), re.M):
         width = abs(int(msb) - int(lsb)) + 1 if msb else 1

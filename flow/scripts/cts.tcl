@@ -35,6 +35,11 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# The clock pin has signal pins on the next M5 tracks on both sides, closer
+# than the double spacing of the tree's root rule, so the net from the pin
+# keeps the default rule.
+[[ord::get_db_block] findNet core_clk] setNonDefaultRule NULL
+
 join_fences
 detailed_placement
 optimize_mirroring

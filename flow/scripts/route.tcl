@@ -30,10 +30,16 @@ foreach {layer adjustment} {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15} {
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair after global route
+# Extraction gives long wires about a quarter more capacitance than the
+# global route's estimate, so slew and capacitance are repaired with margin.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 30 -cap_margin 25
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+
+# Hold keeps 10 ps here, about 3 ps of which the extracted layout loses. The
+# rest is left for flat timing at the top, which can read in-tile hold a few
+# ps worse than the tile's own views do.
+repair_timing -hold -hold_margin 10
 global_route -start_incremental
 join_fences
 detailed_placement
@@ -50,8 +56,10 @@ write_db $::env(BUILD_DIR)/route.odb
 
 # Fill
 # Plain fillers only: decap cells put in after routing have M1 shapes that
-# can break spacing to the wires already there.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# can break spacing to the wires already there. Each gap takes the filler of
+# its neighbours' threshold flavor.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 

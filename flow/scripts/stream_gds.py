@@ -15,9 +15,9 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 cell_libraries = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds") for flavor in ("L", "R", "SL")]
 
 # Technology
-# The platform's .lyt holds the layer map, but its LEF paths are relative and
-# klayout resolves them from the DEF's folder, where a DEF streamed from
-# elsewhere would silently lose its vias. Absolute paths avoid that.
+# The platform's .lyt holds the layer map, but its LEF paths count from the
+# DEF's folder, and a DEF in any other folder would lose its vias with only a
+# warning. Absolute paths avoid that.
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options

@@ -1,6 +1,6 @@
 # Timing view at one corner
-# With several corners loaded, every view got the slow clock-to-output, so
-# each corner has its own session.
+# With several corners loaded, every view would get the slow corner's
+# clock-to-output, so each corner has a session of its own.
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
@@ -25,7 +25,11 @@ write_timing_model -library_name mac_tile_$corner $views/mac_tile_$corner.lib
 # They are the same at every corner, so the slow corner's session writes them.
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/mac_tile.lef
-    write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $views/mac_tile.v
+    set physical_only {TAPCELL_ASAP7_75t_L}
+    foreach flavor {L R SL} {
+        lappend physical_only FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+    }
+    write_verilog -remove_cells $physical_only $views/mac_tile.v
     foreach mode {func shift flow} {
         file copy -force constraints/mac_tile_$mode.sdc $views/mac_tile_$mode.sdc
     }
