@@ -61,6 +61,8 @@ endef
 TILE_SDC := constraints/mac_tile_flow.sdc constraints/mac_tile_func.sdc
 TOP_SDC := constraints/ramona_mac_flow.sdc constraints/ramona_mac_func.sdc
 TILE_VIEWS := build/mac_tile/views/mac_tile.lef $(foreach corner,SS TT FF,build/mac_tile/views/mac_tile_$(corner).lib)
+TILE_FINAL_VIEWS := $(foreach corner,SS TT FF,build/mac_tile/views_final/mac_tile_$(corner).lib)
+BACKEND_SCRIPTS := flow/scripts/fences.tcl flow/scripts/corners.tcl flow/scripts/reports.tcl
 
 $(eval $(call stage,mac_tile,floorplan,floorplan_tile.tcl,build/mac_tile/synth.v,flow/scripts/libraries.tcl $(TILE_SDC)))
 $(eval $(call stage,mac_tile,pdn,pdn_tile.tcl,build/mac_tile/floorplan.odb))
@@ -73,6 +75,59 @@ $(eval $(call stage,ramona_mac,pdn,pdn_top.tcl,build/ramona_mac/floorplan.odb))
 $(eval $(call stage,ramona_mac,scan,scan.tcl,build/ramona_mac/pdn.odb))
 $(eval $(call stage,ramona_mac,global_place,global_place.tcl,build/ramona_mac/scan.odb $(TILE_VIEWS),flow/scripts/libraries.tcl flow/ramona_mac/settings.tcl $(TOP_SDC)))
 $(eval $(call stage,ramona_mac,place,place.tcl,build/ramona_mac/global_place.odb,flow/scripts/libraries.tcl flow/scripts/fences.tcl flow/ramona_mac/settings.tcl $(TOP_SDC)))
+
+# Back end
+$(eval $(call stage,mac_tile,stitch,scan_stitch.tcl,build/mac_tile/place.odb,flow/scripts/fences.tcl))
+$(eval $(call stage,mac_tile,cts,cts.tcl,build/mac_tile/stitch.odb,$(BACKEND_SCRIPTS) flow/mac_tile/settings.tcl $(TILE_SDC)))
+$(eval $(call stage,mac_tile,route,route.tcl,build/mac_tile/cts.odb,$(BACKEND_SCRIPTS) flow/mac_tile/settings.tcl $(TILE_SDC)))
+$(eval $(call stage,mac_tile,final,final.tcl,build/mac_tile/route.odb,$(BACKEND_SCRIPTS) $(TILE_SDC)))
+
+$(eval $(call stage,ramona_mac,cts,cts.tcl,build/ramona_mac/stitch.odb $(TILE_FINAL_VIEWS),$(BACKEND_SCRIPTS) flow/ramona_mac/settings.tcl $(TOP_SDC)))
+$(eval $(call stage,ramona_mac,route,route.tcl,build/ramona_mac/cts.odb,$(BACKEND_SCRIPTS) flow/ramona_mac/settings.tcl $(TOP_SDC)))
+$(eval $(call stage,ramona_mac,final,final.tcl,build/ramona_mac/route.odb,$(BACKEND_SCRIPTS) $(TOP_SDC)))
+
+# GDS
+# The top takes the tile's GDS, and the fakeram macros stay abstract.
+STREAM = klayout -zz -rd def_file=$(1)/final.def -rd out_file=$(1)/final.gds -rd design=$(2) $(3) -r flow/scripts/stream_gds.py \
+	> $(1)/logs/gds.log 2>&1 || { tail -30 $(1)/logs/gds.log; rm -f $(1)/final.gds; exit 1; }
+RAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+
+build/mac_tile/final.gds: build/mac_tile/final.odb flow/scripts/stream_gds.py
+	$(call STREAM,build/mac_tile,mac_tile)
+
+build/ramona_mac/final.gds: build/ramona_mac/final.odb build/mac_tile/final.gds build/mac_tile/views/mac_tile.lef flow/scripts/stream_gds.py
+	$(call STREAM,build/ramona_mac,ramona_mac,-rd macro_lefs=$(RAM_LEFS),build/mac_tile/views/mac_tile.lef -rd macro_gds=build/mac_tile/final.gds)
+
+# Routed tile views for the top
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock-to-output.
+build/mac_tile/views_final.inputs: flow/scripts/views_final.tcl $(TILE_SDC) constraints/mac_tile_shift.sdc FORCE
+	$(call content_stamp)
+
+$(TILE_FINAL_VIEWS) &: build/mac_tile/views_final.inputs build/mac_tile/final.odb
+	@mkdir -p build/mac_tile/views_final
+	for corner in SS TT FF; do \
+		CORNER=$$corner LEVEL=mac_tile BUILD_DIR=build/mac_tile $(OPENROAD) flow/scripts/views_final.tcl \
+			> build/mac_tile/logs/views_final_$$corner.log 2>&1 || { tail -30 build/mac_tile/logs/views_final_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: mac_tile-gds ramona_mac-gds mac_tile-views-final mac_tile-scan-sim mac_tile-scan-sim-rejects
+mac_tile-gds: build/mac_tile/final.gds
+ramona_mac-gds: build/ramona_mac/final.gds
+mac_tile-views-final: $(TILE_FINAL_VIEWS)
+
+# Scan shift simulation
+mac_tile-scan-sim: build/mac_tile/final.odb
+	python3 scripts/scan_shift_sim.py build/mac_tile/final.v --work build/mac_tile/scan_sim
+
+# The simulation must reject a netlist in which one SI is left open.
+mac_tile-scan-sim-rejects: build/mac_tile/final.odb
+	@mkdir -p build/tests
+	sed '0,/\.SI([^)]*)/s//.SI()/' build/mac_tile/final.v > build/tests/mac_tile_open_si.v
+	! cmp -s build/mac_tile/final.v build/tests/mac_tile_open_si.v
+	python3 scripts/scan_shift_sim.py build/tests/mac_tile_open_si.v --work build/tests/scan_sim_open_si \
+		> build/tests/scan_sim_open_si.log 2>&1; test $$? -eq 1
+	grep 'does not return its pattern' build/tests/scan_sim_open_si.log
 
 .PHONY: mac_tile-synth ramona_mac-synth
 mac_tile-synth: build/mac_tile/synth.v

@@ -49,18 +49,21 @@ module test_sequencer (
 
   // Test cycles counted from the first pattern read. The last vector's drain
   // fold lands in cycle 263, and the signature reads leave a few cycles of
-  // margin after it.
+  // margin after it. The 64-bit match is registered in the cycle after the
+  // last shift and used in the next, because the compare and the pass
+  // counter behind it did not fit in one cycle.
   localparam logic [8:0] LastRead      = 9'd255;
   localparam logic [8:0] SigSelFirst   = 9'd266;
   localparam logic [8:0] SigSelLast    = 9'd273;
   localparam logic [8:0] SigShiftFirst = 9'd270;
   localparam logic [8:0] SigShiftLast  = 9'd277;
-  localparam logic [8:0] CompareCycle  = 9'd278;
+  localparam logic [8:0] CompareCycle  = 9'd279;
 
   logic        test_start;
   logic [8:0]  test_cycle;
   logic [63:0] signature;
   logic        compare;
+  logic        signature_match;
 
   assign test_start   = step_slot
                         && test_enable
@@ -72,8 +75,12 @@ module test_sequencer (
   assign test_skip    = step_slot && !test_start;
   assign pattern_busy = test_running && test_cycle < LastRead;
   assign compare      = test_running && test_cycle == CompareCycle;
-  assign test_pass    = compare && signature == expected;
-  assign test_fail    = compare && signature != expected;
+  assign test_pass    = compare && signature_match;
+  assign test_fail    = compare && !signature_match;
+
+  always_ff @(posedge clk) begin
+    signature_match <= signature == expected;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -2,32 +2,9 @@
 # Checks run on every landing; each step's log is in build/ci/.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=""
-
-step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "FAIL $name ($((SECONDS - start)) s)"
-        tail -15 "build/ci/$name.log"
-    fi
-}
-
-# A step that must fail, to show that its check can fail
-step_fails() {
-    local name=$1
-    shift
-    step "$name" bash -c '! "$@"' _ "$@"
-}
+log_dir=build/ci
+mkdir -p $log_dir
+source scripts/steps.sh
 
 cases_unchanged() {
     python3 model/make_cases.py && git diff --exit-code --stat tests/cases

@@ -5,3 +5,8 @@ set place_density 0.68
 # The tile keeps to M1 to M6, so the top can run its own wires and straps
 # over it on M7 to M9.
 set_routing_layers -signal M2-M6 -clock M4-M6
+
+# Global route
+# Most pins are reached on M2, so it keeps the most headroom, and M4 to M6
+# take the longer wires.
+set layer_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15}

@@ -1,0 +1,35 @@
+#!/bin/bash
+# Sign-off of both levels from what make has built, then the project's own checks.
+set -u
+cd "$(dirname "$0")/.."
+log_dir=build/signoff/own
+mkdir -p $log_dir
+source scripts/steps.sh
+cores=${SIGNOFF_CORES:-8}
+
+# The tile first: the top's levels check reads its run.
+step tile signoff run signoff/mac_tile.toml -j $cores --record
+step top signoff run signoff/ramona_mac.toml -j $cores --record
+grep -h "^SIGNOFF" build/signoff/mac_tile/log.txt build/signoff/ramona_mac/log.txt 2>/dev/null
+
+# Own checks, each with a run that must fail
+step_pending scan_shift_tile make mac_tile-scan-sim
+step scan_shift_tile_rejects make mac_tile-scan-sim-rejects
+step_pending scan_shift_top make ramona_mac-scan-sim
+step scan_shift_top_rejects make ramona_mac-scan-sim-rejects
+step_pending four_state_reset bash scripts/four_state_reset.sh
+step_fails four_state_reset_rejects bash scripts/four_state_reset.sh +no_reset
+step_pending flat_timing make flat-timing
+step flat_timing_rejects make flat-timing-rejects
+step_pending clock_insertion make clock-insertion
+step clock_insertion_rejects make clock-insertion-rejects
+step_pending slvt_share make slvt-share
+step slvt_share_rejects make slvt-share-rejects
+step_pending floorplan make check-floorplan check-floorplan-top
+step floorplan_rejects make check-floorplan-rejects
+
+echo "$passed passed, $open_items open, $failed failed"
+if [ "$failed" -ne 0 ]; then
+    echo "failed:$failures"
+    exit 1
+fi
