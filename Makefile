@@ -149,6 +149,12 @@ $(TILE_VIEWS) &: build/mac_tile/views.inputs build/mac_tile/place.odb
 .PHONY: mac_tile-views
 mac_tile-views: $(TILE_VIEWS)
 
+# Power feed points for the top's IR analysis, committed beside its
+# configuration; rerun when the top's grid changes.
+.PHONY: bumps
+bumps: build/ramona_mac/pdn.odb
+	openroad -python -exit -no_init scripts/power_sources.py $< signoff/ramona_mac.bumps.toml
+
 # Continuous integration
 check-floorplan: build/mac_tile/global_place.odb
 	python3 scripts/check_floorplan.py mac_tile build/mac_tile/scan.odb build/mac_tile/global_place.odb

@@ -30,7 +30,7 @@ step floorplan_rejects make check-floorplan-rejects
 
 # Constraints and taps before routing
 step tile_early signoff run signoff/mac_tile.toml --early build/mac_tile/global_place.odb --out build/ci/signoff_tile_early
-step top_early signoff run signoff/ramona_mac.toml --early build/ramona_mac/synth.v --out build/ci/signoff_top_early
+step top_early signoff run signoff/ramona_mac.toml --early build/ramona_mac/synth.v -D tile_views=views --out build/ci/signoff_top_early
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -49,13 +49,14 @@ foreach clock_port {core_clk fabric_clk} {
     if {$net ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
-# Each SRAM takes the nearest leaf of the core_clk register tree.
+# Each SRAM takes the nearest leaf of the core_clk register tree, which the
+# builder names core_clk_regs apart from the tree of the tiles.
 foreach ram $rams {
     lassign [[$ram findITerm clk] getAvgXY] found ram_x ram_y
     set best {}
     set best_distance inf
     foreach inst [$block getInsts] {
-        if {![string match clkbuf_leaf_*_core_clk* [$inst getName]]} continue
+        if {![string match clkbuf_leaf_*_core_clk_regs [$inst getName]]} continue
         lassign [$inst getLocation] x y
         set distance [expr {abs($x - $ram_x) + abs($y - $ram_y)}]
         if {$distance < $best_distance} {
