@@ -170,6 +170,13 @@ check-floorplan-rejects: build/mac_tile/global_place.odb
 	$(OPENROAD) tests/cases/floorplan_wrong_edge.tcl > build/tests/floorplan_wrong_edge.log 2>&1
 	! python3 scripts/check_floorplan.py mac_tile build/mac_tile/scan.odb build/tests/floorplan_wrong_edge.odb
 
+# Full sign-off
+# Builds both levels to GDS, then runs the sign-off command at both levels
+# and the project's own checks (scripts/signoff.sh). It takes hours.
+.PHONY: signoff
+signoff: build/mac_tile/final.gds $(TILE_FINAL_VIEWS) build/ramona_mac/final.gds
+	bash scripts/signoff.sh
+
 # Checks run on every landing
 .PHONY: ci
 ci:

@@ -14,6 +14,7 @@
     "rtl/op_sequencer.sv",
     "rtl/preload_table.sv",
     "rtl/column_remap.sv",
+    "rtl/act_distribution.sv",
     "rtl/operand_feeder.sv",
     "rtl/drain_network.sv",
     "rtl/output_packer.sv",

@@ -21,7 +21,8 @@ module operand_feeder (
   input  logic [7:0]   read_wgt_addr,
 
   output logic [55:0]  weight_word,
-  output logic [63:0]  step_act
+  output logic [63:0]  step_act_west,
+  output logic [63:0]  step_act_east
 );
 
   // Bank port registers (E0)
@@ -165,8 +166,19 @@ module operand_feeder (
     .gated_clk   (act_distribution_clk)
   );
 
-  always_ff @(posedge act_distribution_clk) begin
-    step_act <= act_capture;
-  end
+  // One copy for each half of the array, so that a driver reaches four tiles
+  // and not eight across the whole die. Each copy is a module of its own,
+  // because synthesis would merge two equal registers in one module.
+  act_distribution u_act_west (
+    .clk     (act_distribution_clk),
+    .act_in  (act_capture),
+    .act_out (step_act_west)
+  );
+
+  act_distribution u_act_east (
+    .clk     (act_distribution_clk),
+    .act_in  (act_capture),
+    .act_out (step_act_east)
+  );
 
 endmodule

@@ -254,7 +254,8 @@ module ramona_mac #(
 
   // Operand feeder
   logic [55:0] weight_word;
-  logic [63:0] step_act;
+  logic [63:0] step_act_west;
+  logic [63:0] step_act_east;
 
   operand_feeder u_feeder (
     .clk           (core_clk),
@@ -270,7 +271,8 @@ module ramona_mac #(
     .read_wgt_bank (read_wgt_bank),
     .read_wgt_addr (read_wgt_addr),
     .weight_word   (weight_word),
-    .step_act      (step_act)
+    .step_act_west (step_act_west),
+    .step_act_east (step_act_east)
   );
 
   // Preload table
@@ -522,7 +524,7 @@ module ramona_mac #(
     .step_ctx   (tile_ctx),
     .step_first (tile_first),
     .step_drain (tile_drain),
-    .step_act   (step_act),
+    .step_act   (step_act_west),
     .step_wgt   (tile_weight[0]),
     .step_pre   (tile_preload[0]),
     .test_sel   (test_sel[0]),
@@ -548,7 +550,7 @@ module ramona_mac #(
     .step_ctx   (tile_ctx),
     .step_first (tile_first),
     .step_drain (tile_drain),
-    .step_act   (step_act),
+    .step_act   (step_act_west),
     .step_wgt   (tile_weight[1]),
     .step_pre   (tile_preload[1]),
     .test_sel   (test_sel[1]),
@@ -574,7 +576,7 @@ module ramona_mac #(
     .step_ctx   (tile_ctx),
     .step_first (tile_first),
     .step_drain (tile_drain),
-    .step_act   (step_act),
+    .step_act   (step_act_west),
     .step_wgt   (tile_weight[2]),
     .step_pre   (tile_preload[2]),
     .test_sel   (test_sel[2]),
@@ -600,7 +602,7 @@ module ramona_mac #(
     .step_ctx   (tile_ctx),
     .step_first (tile_first),
     .step_drain (tile_drain),
-    .step_act   (step_act),
+    .step_act   (step_act_west),
     .step_wgt   (tile_weight[3]),
     .step_pre   (tile_preload[3]),
     .test_sel   (test_sel[3]),
@@ -626,7 +628,7 @@ module ramona_mac #(
     .step_ctx   (tile_ctx),
     .step_first (tile_first),
     .step_drain (tile_drain),
-    .step_act   (step_act),
+    .step_act   (step_act_east),
     .step_wgt   (tile_weight[4]),
     .step_pre   (tile_preload[4]),
     .test_sel   (test_sel[4]),
@@ -652,7 +654,7 @@ module ramona_mac #(
     .step_ctx   (tile_ctx),
     .step_first (tile_first),
     .step_drain (tile_drain),
-    .step_act   (step_act),
+    .step_act   (step_act_east),
     .step_wgt   (tile_weight[5]),
     .step_pre   (tile_preload[5]),
     .test_sel   (test_sel[5]),
@@ -678,7 +680,7 @@ module ramona_mac #(
     .step_ctx   (tile_ctx),
     .step_first (tile_first),
     .step_drain (tile_drain),
-    .step_act   (step_act),
+    .step_act   (step_act_east),
     .step_wgt   (tile_weight[6]),
     .step_pre   (tile_preload[6]),
     .test_sel   (test_sel[6]),
@@ -704,7 +706,7 @@ module ramona_mac #(
     .step_ctx   (tile_ctx),
     .step_first (tile_first),
     .step_drain (tile_drain),
-    .step_act   (step_act),
+    .step_act   (step_act_east),
     .step_wgt   (tile_weight[7]),
     .step_pre   (tile_preload[7]),
     .test_sel   (test_sel[7]),
