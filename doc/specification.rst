@@ -235,7 +235,7 @@ cycle, counted from the cycle I in which the sequencer issues the step.
      - same
    * - I+2
      - E2
-     - distribution register in the north band
+     - distribution register in the north band, one copy for each half
      - shift switch, then a distribution register above each column
    * - I+3
      - E3
@@ -267,7 +267,9 @@ Operands reach the multiplier inputs of all 56 working lanes four cycles after
 the bank read (E0 to E4), in the same cycle in all columns and under any map.
 The limit is five cycles, and one stage is held in reserve. It is meant for
 the north band, where the E2 registers drive buses up to half the outline
-width long. If it is ever used, it must be added in all columns and in the
+width long. The activation E2 register has one copy for each half of the
+array, so each copy drives four tiles. A single copy that drove all eight
+missed the slew limit by up to 32 ps after placement (top-place-3). If it is ever used, it must be added in all columns and in the
 test vector path, and the tile interface timing moves with it.
 
 The A stage is the critical loop of the design. It holds the 8:1 context read

@@ -55,9 +55,9 @@ module test_sequencer (
   localparam logic [8:0] LastRead      = 9'd255;
   localparam logic [8:0] SigSelFirst   = 9'd266;
   localparam logic [8:0] SigSelLast    = 9'd273;
-  localparam logic [8:0] SigShiftFirst = 9'd270;
-  localparam logic [8:0] SigShiftLast  = 9'd277;
-  localparam logic [8:0] CompareCycle  = 9'd279;
+  localparam logic [8:0] SigShiftFirst = 9'd271;
+  localparam logic [8:0] SigShiftLast  = 9'd278;
+  localparam logic [8:0] CompareCycle  = 9'd280;
 
   logic        test_start;
   logic [8:0]  test_cycle;
@@ -199,8 +199,12 @@ module test_sequencer (
 
   // Signature read, two cycles from sig_sel to sig_byte
   // The tested column is copied a cycle late for the signature select, so that
-  // the south band's byte mux gets a register of its own near it.
+  // the south band's byte mux gets a register of its own near it. The mux
+  // picks a byte in each half first and registers it there, because one
+  // select across all eight tiles spans the die and missed by 60 ps.
   logic [2:0] sig_column;
+  logic [7:0] sig_byte_west;
+  logic [7:0] sig_byte_east;
   logic [7:0] sig_byte_column;
 
   always_ff @(posedge clk) begin
@@ -219,7 +223,9 @@ module test_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    sig_byte_column <= sig_byte[sig_column];
+    sig_byte_west   <= sig_byte[{1'b0, sig_column[1:0]}];
+    sig_byte_east   <= sig_byte[{1'b1, sig_column[1:0]}];
+    sig_byte_column <= sig_column[2] ? sig_byte_east : sig_byte_west;
     if (test_running && test_cycle >= SigShiftFirst && test_cycle <= SigShiftLast)
       signature <= {sig_byte_column, signature[63:8]};
   end
