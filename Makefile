@@ -77,7 +77,7 @@ $(eval $(call stage,ramona_mac,global_place,global_place.tcl,build/ramona_mac/sc
 $(eval $(call stage,ramona_mac,place,place.tcl,build/ramona_mac/global_place.odb,flow/scripts/libraries.tcl flow/scripts/fences.tcl flow/ramona_mac/settings.tcl $(TOP_SDC)))
 
 # Back end
-$(eval $(call stage,mac_tile,stitch,scan_stitch.tcl,build/mac_tile/place.odb,flow/scripts/fences.tcl))
+$(eval $(call stage,mac_tile,stitch,scan_stitch.tcl,build/mac_tile/place.odb,flow/scripts/fences.tcl flow/scripts/scan_chains.tcl))
 $(eval $(call stage,mac_tile,cts,cts.tcl,build/mac_tile/stitch.odb,$(BACKEND_SCRIPTS) flow/mac_tile/settings.tcl $(TILE_SDC)))
 $(eval $(call stage,mac_tile,route,route.tcl,build/mac_tile/cts.odb,$(BACKEND_SCRIPTS) flow/mac_tile/settings.tcl $(TILE_SDC)))
 $(eval $(call stage,mac_tile,final,final.tcl,build/mac_tile/route.odb,$(BACKEND_SCRIPTS) $(TILE_SDC)))
@@ -118,7 +118,8 @@ mac_tile-views-final: $(TILE_FINAL_VIEWS)
 
 # Scan shift simulation
 mac_tile-scan-sim: build/mac_tile/final.odb
-	python3 scripts/scan_shift_sim.py build/mac_tile/final.v --work build/mac_tile/scan_sim
+	python3 scripts/scan_shift_sim.py build/mac_tile/final.v --work build/mac_tile/scan_sim \
+		--report mac_tile=build/mac_tile/reports/scan_chains.rpt
 
 # The simulation must reject a netlist in which one SI is left open.
 mac_tile-scan-sim-rejects: build/mac_tile/final.odb
@@ -126,6 +127,7 @@ mac_tile-scan-sim-rejects: build/mac_tile/final.odb
 	sed '0,/\.SI([^)]*)/s//.SI()/' build/mac_tile/final.v > build/tests/mac_tile_open_si.v
 	! cmp -s build/mac_tile/final.v build/tests/mac_tile_open_si.v
 	python3 scripts/scan_shift_sim.py build/tests/mac_tile_open_si.v --work build/tests/scan_sim_open_si \
+		--report mac_tile=build/mac_tile/reports/scan_chains.rpt \
 		> build/tests/scan_sim_open_si.log 2>&1; test $$? -eq 1
 	grep 'does not return its pattern' build/tests/scan_sim_open_si.log
 
@@ -169,6 +171,9 @@ check-floorplan-rejects: build/mac_tile/global_place.odb
 	@mkdir -p build/tests
 	$(OPENROAD) tests/cases/floorplan_wrong_edge.tcl > build/tests/floorplan_wrong_edge.log 2>&1
 	! python3 scripts/check_floorplan.py mac_tile build/mac_tile/scan.odb build/tests/floorplan_wrong_edge.odb
+
+# Scan chains of the top and the shift simulation at both levels
+include flow/scan_top.mk
 
 # Full sign-off
 # Builds both levels to GDS, then runs the sign-off command at both levels
