@@ -61,7 +61,7 @@ endef
 TILE_SDC := constraints/mac_tile_flow.sdc constraints/mac_tile_func.sdc
 TOP_SDC := constraints/ramona_mac_flow.sdc constraints/ramona_mac_func.sdc
 TILE_VIEWS := build/mac_tile/views/mac_tile.lef $(foreach corner,SS TT FF,build/mac_tile/views/mac_tile_$(corner).lib)
-TILE_FINAL_VIEWS := $(foreach corner,SS TT FF,build/mac_tile/views_final/mac_tile_$(corner).lib)
+TILE_FINAL_VIEWS := build/mac_tile/views_final/mac_tile.lef $(foreach corner,SS TT FF,build/mac_tile/views_final/mac_tile_$(corner).lib)
 BACKEND_SCRIPTS := flow/scripts/fences.tcl flow/scripts/corners.tcl flow/scripts/reports.tcl
 
 $(eval $(call stage,mac_tile,floorplan,floorplan_tile.tcl,build/mac_tile/synth.v,flow/scripts/libraries.tcl $(TILE_SDC)))
@@ -70,10 +70,10 @@ $(eval $(call stage,mac_tile,scan,scan.tcl,build/mac_tile/pdn.odb))
 $(eval $(call stage,mac_tile,global_place,global_place.tcl,build/mac_tile/scan.odb,flow/scripts/libraries.tcl flow/mac_tile/settings.tcl $(TILE_SDC)))
 $(eval $(call stage,mac_tile,place,place.tcl,build/mac_tile/global_place.odb,flow/scripts/libraries.tcl flow/scripts/fences.tcl flow/mac_tile/settings.tcl $(TILE_SDC)))
 
-$(eval $(call stage,ramona_mac,floorplan,floorplan_top.tcl,build/ramona_mac/synth.v $(TILE_VIEWS),flow/scripts/libraries.tcl $(TOP_SDC)))
+$(eval $(call stage,ramona_mac,floorplan,floorplan_top.tcl,build/ramona_mac/synth.v $(TILE_FINAL_VIEWS),flow/scripts/libraries.tcl $(TOP_SDC)))
 $(eval $(call stage,ramona_mac,pdn,pdn_top.tcl,build/ramona_mac/floorplan.odb))
 $(eval $(call stage,ramona_mac,scan,scan.tcl,build/ramona_mac/pdn.odb))
-$(eval $(call stage,ramona_mac,global_place,global_place.tcl,build/ramona_mac/scan.odb $(TILE_VIEWS),flow/scripts/libraries.tcl flow/ramona_mac/settings.tcl $(TOP_SDC)))
+$(eval $(call stage,ramona_mac,global_place,global_place.tcl,build/ramona_mac/scan.odb $(TILE_FINAL_VIEWS),flow/scripts/libraries.tcl flow/ramona_mac/settings.tcl $(TOP_SDC)))
 $(eval $(call stage,ramona_mac,place,place.tcl,build/ramona_mac/global_place.odb,flow/scripts/libraries.tcl flow/scripts/fences.tcl flow/ramona_mac/settings.tcl $(TOP_SDC)))
 
 # Back end
@@ -95,8 +95,8 @@ RAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef,$(FLOW_HOME)/pla
 build/mac_tile/final.gds: build/mac_tile/final.odb flow/scripts/stream_gds.py
 	$(call STREAM,build/mac_tile,mac_tile)
 
-build/ramona_mac/final.gds: build/ramona_mac/final.odb build/mac_tile/final.gds build/mac_tile/views/mac_tile.lef flow/scripts/stream_gds.py
-	$(call STREAM,build/ramona_mac,ramona_mac,-rd macro_lefs=$(RAM_LEFS),build/mac_tile/views/mac_tile.lef -rd macro_gds=build/mac_tile/final.gds)
+build/ramona_mac/final.gds: build/ramona_mac/final.odb build/mac_tile/final.gds flow/scripts/stream_gds.py
+	$(call STREAM,build/ramona_mac,ramona_mac,-rd macro_lefs=$(RAM_LEFS),build/mac_tile/views_final/mac_tile.lef -rd macro_gds=build/mac_tile/final.gds)
 
 # Routed tile views for the top
 # One corner a session: with several loaded, every view would get the slow

@@ -2,8 +2,8 @@ include = ["signoff/ramona_mac.limits.toml", "signoff/ramona_mac.bumps.toml"]
 design = "design.json"
 patience = 4
 
-# The tile's routed views; CI, which places but does not route the tile,
-# gives -D tile_views=views for the placed ones.
+# The tile's routed views, which the top is built with. CI places the tile
+# but does not route it, and gives -D tile_views=views for the placed ones.
 [vars]
 tile_views = "views_final"
 
@@ -60,7 +60,7 @@ model = ["sim/fakeram_256x128.v"]
 
 [[macro]]
 name = "mac_tile"
-lef = "build/mac_tile/views/mac_tile.lef"
+lef = "build/mac_tile/$tile_views/mac_tile.lef"
 gds = "build/mac_tile/final.gds"
 lib = { slow = "build/mac_tile/$tile_views/mac_tile_SS.lib", typical = "build/mac_tile/$tile_views/mac_tile_TT.lib", fast = "build/mac_tile/$tile_views/mac_tile_FF.lib" }
 

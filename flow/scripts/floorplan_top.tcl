@@ -5,7 +5,9 @@ foreach flavor {L R SL} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
-read_lef build/mac_tile/views/mac_tile.lef
+# The tile's routed abstract: its wires reach into the margin, so the placed
+# one would let top wires overlap them.
+read_lef build/mac_tile/views_final/mac_tile.lef
 
 read_verilog $::env(BUILD_DIR)/synth.v
 link_design ramona_mac

@@ -13,5 +13,5 @@ foreach group {AO INVBUF OA SEQ SIMPLE} {
 if {$::env(LEVEL) eq "ramona_mac"} {
     read_liberty $platform/lib/NLDM/fakeram_256x64.lib
     read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-    read_liberty build/mac_tile/views/mac_tile_SS.lib
+    read_liberty build/mac_tile/views_final/mac_tile_SS.lib
 }
