@@ -59,5 +59,57 @@ so no hold figure is given before that.
      - 
      - 59,624 um², 69%
      - 51182d5
+   * - top-place-3
+     - ``ramona_mac``
+     - placement
+     - -9.1
+     - -12.3
+     - 
+     - 
+     - 
+     - 
+     - 26ecaa6
+   * - top-groute-2
+     - ``ramona_mac``
+     - global route (trial, on top-place-3)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 26ecaa6
+   * - top-place-4
+     - ``ramona_mac``
+     - placement
+     - -59.5
+     - -782.5
+     - 
+     - 
+     - 
+     - 
+     - d3eda74
+   * - top-place-5
+     - ``ramona_mac``
+     - placement
+     - -8.0
+     - -30.2
+     - 
+     - 
+     - 
+     - 
+     - 6160898
+   * - tile-route-1
+     - ``mac_tile``
+     - GDS and views
+     - +26.8
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (router)
+     - 3,646 um², 64%
+     - 26ecaa6
 
-Records: top-place-1.rst, top-groute-1.rst and function-1.rst beside this table.
+Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
+the second trial route), tile-route-1.rst and function-1.rst beside this
+table.
