@@ -313,9 +313,15 @@ module ahb_regs (
     end
   end
 
-  // Checks
+  // Checks, from the first reset on, because flip-flops can power up with
+  // any value
+  logic checks_on;
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+    if (rst_n && checks_on) begin
       assert (!write_request || state == StateCoreWait || state == StateGrace);
     end
   end

@@ -68,9 +68,15 @@ module desc_queue (
   assign head_valid = count != 3'd0;
   assign head_data  = entry[read_ptr];
 
-  // Checks
+  // Checks, from the first reset on, because flip-flops can power up with
+  // any value
+  logic checks_on;
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+    if (rst_n && checks_on) begin
       assert (!(push && count == 3'd4 && !pop));
       assert (!(pop && count == 3'd0));
     end

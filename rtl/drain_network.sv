@@ -138,9 +138,15 @@ module drain_network (
   assign fifo_write_next = |line[18:12];
   assign fifo_write_data = select_align ? align : select_east ? chain[4] : chain[3];
 
-  // Checks
+  // Checks, from the first reset on, because flip-flops can power up with
+  // any value
+  logic checks_on;
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+    if (rst_n && checks_on) begin
       // one drain in the spine window
       assert ((line[18:12] & (line[18:12] - 7'd1)) == 7'd0);
 

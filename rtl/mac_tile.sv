@@ -96,9 +96,16 @@ module mac_tile #(
     tv_wgt_q   <= tv_wgt;
   end
 
-  // A column under test is isolated, so a functional step arriving here would be lost.
+  // A column under test is isolated, so a functional step arriving here would
+  // be lost. The check starts at the first reset, because flip-flops can power
+  // up with any value.
+  logic checks_on;
+  initial checks_on = 1'b0;
+
   always @(posedge core_clk) begin
-    if (reset_n) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+    if (reset_n && checks_on) begin
       assert (!(test_sel_q && step_valid_q));
     end
   end

@@ -393,9 +393,15 @@ module op_sequencer #(
     end
   end
 
-  // Checks
+  // Checks, from the first reset on, because flip-flops can power up with
+  // any value
+  logic checks_on;
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+    if (rst_n && checks_on) begin
       assert (!((dispatch_op || dispatch_preload) && !queue_room));
       assert (!step_drain || drain_gap == 4'd1);
     end

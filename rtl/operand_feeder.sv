@@ -37,6 +37,16 @@ module operand_feeder (
   logic [1:0] wgt_ce;
   logic [1:0] wgt_we;
 
+  // Checks start at the first reset, because flip-flops can power up with
+  // any value.
+  logic checks_on;
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+  end
+
   for (genvar b = 0; b < 2; b++) begin : gen_port
     assign act_write[b] = write_next && write_target == 2'(b);
     assign act_read[b]  = read_valid && read_act_bank == 1'(b);
@@ -63,7 +73,7 @@ module operand_feeder (
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(act_write[b] && act_read[b]));
         assert (!(wgt_write[b] && wgt_read[b]));
       end

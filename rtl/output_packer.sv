@@ -199,9 +199,15 @@ module output_packer (
     out_data <= load_slot ? slot[slot_head] : fifo_rdata;
   end
 
-  // Checks
+  // Checks, from the first reset on, because flip-flops can power up with
+  // any value
+  logic checks_on;
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+    if (rst_n && checks_on) begin
       // FIFO and buffer never overflow
       assert (!(fifo_write_next && stored == FifoWords));
       assert (committed <= FifoWords);

@@ -239,9 +239,15 @@ module stream_loader (
   assign write_target = active_target;
   assign write_addr   = active_addr;
 
-  // Checks
+  // Checks, from the first reset on, because flip-flops can power up with
+  // any value
+  logic checks_on;
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+    if (rst_n && checks_on) begin
       assert (!(beat_valid && beat_count == 3'd4 && !beat_pop));
       assert (!(load_dispatch && !load_room));
     end

@@ -230,9 +230,15 @@ module test_sequencer (
       signature <= {sig_byte_column, signature[63:8]};
   end
 
-  // Checks
+  // Checks, from the first reset on, because flip-flops can power up with
+  // any value
+  logic checks_on;
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checks_on <= 1'b1;
+    if (rst_n && checks_on) begin
       assert (!(pattern_write && pattern_read));
     end
   end

@@ -109,9 +109,16 @@ module test_wrapper (
     end
   end
 
-  // A fold in the clear cycle would come from the tail of an earlier test.
+  // A fold in the clear cycle would come from the tail of an earlier test. The
+  // check starts at the first reset, because flip-flops can power up with any
+  // value.
+  logic checks_on;
+  initial checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n)
+      checks_on <= 1'b1;
+    if (reset_n && checks_on) begin
       assert (!(misr_clear && (compact_fold || drain_fold)));
     end
   end
