@@ -175,6 +175,9 @@ check-floorplan-rejects: build/mac_tile/global_place.odb
 # Scan chains of the top and the shift simulation at both levels
 include flow/scan_top.mk
 
+# Flat timing, clock insertion and SLVT share across both levels
+include flow/checks.mk
+
 # Full sign-off
 # Builds both levels to GDS, then runs the sign-off command at both levels
 # and the project's own checks (scripts/signoff.sh). It takes hours.
