@@ -86,6 +86,9 @@ $(eval $(call stage,ramona_mac,cts,cts.tcl,build/ramona_mac/stitch.odb $(TILE_FI
 $(eval $(call stage,ramona_mac,route,route.tcl,build/ramona_mac/cts.odb,$(BACKEND_SCRIPTS) flow/ramona_mac/settings.tcl $(TOP_SDC)))
 $(eval $(call stage,ramona_mac,final,final.tcl,build/ramona_mac/route.odb,$(BACKEND_SCRIPTS) $(TOP_SDC)))
 
+# The final stage also writes the DEF, the netlist and the SPEF.
+build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
+
 # GDS
 # The top takes the tile's GDS, and the fakeram macros stay abstract.
 STREAM = klayout -zz -rd def_file=$(1)/final.def -rd out_file=$(1)/final.gds -rd design=$(2) $(3) -r flow/scripts/stream_gds.py \
