@@ -573,6 +573,9 @@ The first synthesis at ``CONTEXTS`` = 8 gives these figures (flow run
   2 um halos, four tiles with 6 um channels, a 10 um strip, the two macro
   columns (2 × 16.72 um) 4 um apart, another 10 um strip, four more tiles, and
   4 um at the east edge.
+* The die is therefore 431.12 × 202.5 = 87,302 um² (0.087 mm²), of which the
+  eight tiles take 8 × 35.10 × 168 = 47,174 um², the seven macros 7,022 um²
+  and the bands, strips, zones and channels the rest.
 
 Channels hold no cells. A cell there could reach the bands only across a
 tile, over which the top has no east-west layer. Each tile has a 3 um halo on
@@ -654,6 +657,14 @@ project scripts instead. After floorplan the plain flip-flops are swapped for
 their scan versions with the scan enable on ``scan_en``, and after global
 placement the chains are stitched by location. In the RTL, ``scan_out`` is
 tied low.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 55330bc, after the first placements and the first
+gate-level simulation of the tile. The outline above is fixed from then on.
+A later RTL change needs a reason from a report, a review finding or a failing
+test, and is listed here with it.
 
 Verification
 ------------
