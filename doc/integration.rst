@@ -9,14 +9,19 @@ AHB-Lite slave on ``fabric_clk`` at 400 MHz. The ports and registers are
 specified in *Ramona-MAC interface*, and the design in *Ramona-MAC
 specification*.
 
-The figures below are targets. None of them has been measured on a signed-off
-layout yet.
+The tile has passed the sign-off run on its routed layout (run
+tile-signoff-1). The top has not been signed off yet, so the figures given
+for it below are targets.
 
 Views
 -----
 
 The Makefile of the repository builds the views under ``build/`` from a clean
-checkout with the installed tools.
+checkout with the installed tools. ``make mac_tile-gds mac_tile-views-final``
+gives the tile's GDS, DEF, netlist and SPEF as ``build/mac_tile/final.*`` and
+its abstract, Liberty, netlist and constraints in ``build/mac_tile/views_final/``.
+``make ramona_mac-gds`` gives the same ``final.*`` set for the top under
+``build/ramona_mac/``, and ``make signoff`` builds both and runs the sign-off.
 
 .. list-table::
    :header-rows: 1
