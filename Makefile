@@ -82,7 +82,7 @@ $(eval $(call stage,mac_tile,cts,cts.tcl,build/mac_tile/stitch.odb,$(BACKEND_SCR
 $(eval $(call stage,mac_tile,route,route.tcl,build/mac_tile/cts.odb,$(BACKEND_SCRIPTS) flow/mac_tile/settings.tcl $(TILE_SDC)))
 $(eval $(call stage,mac_tile,final,final.tcl,build/mac_tile/route.odb,$(BACKEND_SCRIPTS) $(TILE_SDC)))
 
-$(eval $(call stage,ramona_mac,cts,cts.tcl,build/ramona_mac/stitch.odb $(TILE_FINAL_VIEWS),$(BACKEND_SCRIPTS) flow/ramona_mac/settings.tcl $(TOP_SDC)))
+$(eval $(call stage,ramona_mac,cts,cts.tcl,build/ramona_mac/stitch.odb $(TILE_FINAL_VIEWS),$(BACKEND_SCRIPTS) flow/scripts/clock_top.tcl flow/scripts/clock_report.tcl flow/ramona_mac/settings.tcl $(TOP_SDC)))
 $(eval $(call stage,ramona_mac,route,route.tcl,build/ramona_mac/cts.odb,$(BACKEND_SCRIPTS) flow/ramona_mac/settings.tcl $(TOP_SDC)))
 $(eval $(call stage,ramona_mac,final,final.tcl,build/ramona_mac/route.odb,$(BACKEND_SCRIPTS) $(TOP_SDC)))
 

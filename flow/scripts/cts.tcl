@@ -20,10 +20,10 @@ set block [ord::get_db_block]
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # SRAM clock pins
-# The tree builder puts SRAMs on the macro tree with the tiles, where they
-# would be clocked well before the flops that launch their address and
-# capture their data. They leave the tree here and join the register tree
-# once it is built.
+# The tree builder would put SRAMs on the macro tree with the tiles, where
+# they would be clocked well before the flops that launch their address and
+# capture their data. They leave the clock net here, and the top's clock
+# script gives each a tap of its own.
 set rams {}
 foreach inst [$block getInsts] {
     if {![string match fakeram_* [[$inst getMaster] getName]]} continue
@@ -36,9 +36,13 @@ foreach inst [$block getInsts] {
 # M4 to M6 and M5 has 19, so the builder would size for far more delay than
 # the wires have.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+if {$level eq "ramona_mac"} {
+    source flow/scripts/clock_top.tcl
+} else {
+    clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+        -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+        -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+}
 set_propagated_clock [all_clocks]
 
 # The clock pin has signal pins on the next M5 tracks on both sides, closer
@@ -47,26 +51,6 @@ set_propagated_clock [all_clocks]
 foreach clock_port {core_clk fabric_clk} {
     set net [$block findNet $clock_port]
     if {$net ne "NULL"} { $net setNonDefaultRule NULL }
-}
-
-# Each SRAM takes the nearest leaf of the core_clk register tree, which the
-# builder names core_clk_regs apart from the tree of the tiles.
-foreach ram $rams {
-    lassign [[$ram findITerm clk] getAvgXY] found ram_x ram_y
-    set best {}
-    set best_distance inf
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_leaf_*_core_clk_regs [$inst getName]]} continue
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $ram_x) + abs($y - $ram_y)}]
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "no leaf of the core_clk tree for [$ram getName]" }
-    [$ram findITerm clk] connect [[$best findITerm Y] getNet]
-    puts [format "%s clocked by %s, %.1f um away" [$ram getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
 
 join_fences
@@ -102,4 +86,7 @@ report_slack $reports/cts_summary.rpt $corners
 report_checks -path_delay max -scenes SS -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/cts_paths.rpt
 report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 >> $reports/cts_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+if {$level eq "ramona_mac"} {
+    report_clock_tree $reports/cts_clock_tree.rpt
+}
 report_design_area

@@ -1,0 +1,377 @@
+# core_clk tree of the top
+source flow/scripts/clock_report.tcl
+
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_cell BUFx16f_ASAP7_75t_L
+set branch_cell BUFx12f_ASAP7_75t_L
+set ram_cell BUFx6f_ASAP7_75t_L
+set delay_cell BUFx4f_ASAP7_75t_L
+
+# A buffer at (x, y) um on the input net, driving the loads on a new net of
+# its own name
+proc clock_buffer {name cell x y input loads} {
+    global block db dbu
+    set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
+    $inst setLocation [expr {round($x * $dbu / 54) * 54}] [expr {round($y * $dbu / 270) * 270}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+proc mean_x {iterms} {
+    set sum 0
+    foreach iterm $iterms { set sum [expr {$sum + [lindex [pin_xy $iterm] 0]}] }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+proc by_x {iterms} {
+    return [lsort -command {apply {{a b} {expr {[lindex [pin_xy $a] 0] < [lindex [pin_xy $b] 0] ? -1 : 1}}}} $iterms]
+}
+
+# Floorplan
+set tiles {}
+foreach iterm [[$block findNet core_clk] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "mac_tile"} { lappend tiles $iterm }
+}
+if {[llength $tiles] != 8} { error "core_clk reaches [llength $tiles] tiles, not 8" }
+set tiles [by_x $tiles]
+set tile_left inf
+set tile_bottom inf
+set tile_top 0
+foreach iterm $tiles index {0 1 2 3 4 5 6 7} {
+    set box [[$iterm getInst] getBBox]
+    set tile_left [expr {min($tile_left, [$box xMin] / 1000.0)}]
+    set tile_bottom [expr {min($tile_bottom, [$box yMin] / 1000.0)}]
+    set tile_top [expr {max($tile_top, [$box yMax] / 1000.0)}]
+    if {$index == 3} { set spine_left [expr {[$box xMax] / 1000.0}] }
+    if {$index == 4} { set spine_right [expr {[$box xMin] / 1000.0}] }
+}
+set core [$block getCoreArea]
+set band_y [expr {($tile_top + 2.0 + [$core yMax] / 1000.0) / 2}]
+set south_y [expr {([$core yMin] / 1000.0 + $tile_bottom - 2.0) / 2}]
+
+# Sinks
+proc zone {x y} {
+    global tile_left tile_bottom tile_top spine_left spine_right
+    if {$x < $tile_left} { return west }
+    if {$y > $tile_top} { return [expr {$x > $spine_right ? "northeast" : "north"}] }
+    if {$y < $tile_bottom} { return south }
+    return spine
+}
+
+foreach zone {west north northeast south spine} {
+    set flops($zone) {}
+    set gates($zone) {}
+}
+set all_gates {}
+foreach iterm [[$block findNet core_clk] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} continue
+    if {![string match ICG* [$master getName]]} {
+        lappend flops([zone {*}[pin_xy $iterm]]) $iterm
+        continue
+    }
+
+    # The builder moves each gate to the middle of its flops, so gates are
+    # sorted by where their flops are.
+    lappend all_gates $iterm
+    set loads {}
+    foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
+        if {![$load isOutputSignal]} { lappend loads $load }
+    }
+    set x [mean_x $loads]
+    set sum_y 0
+    foreach load $loads { set sum_y [expr {$sum_y + [lindex [pin_xy $load] 1]}] }
+    set y [expr {$sum_y / [llength $loads]}]
+    if {$x < $tile_left} {
+        lappend gates(west) $iterm
+    } elseif {$y > ($tile_bottom + $tile_top) / 2} {
+        lappend gates(north) $iterm
+    } elseif {$x > $spine_left && $x < $spine_right} {
+        lappend gates(spine) $iterm
+    } else {
+        lappend gates(south) $iterm
+    }
+}
+foreach zone {west north northeast south spine} {
+    puts "core_clk $zone: [llength $flops($zone)] flops, [llength $gates($zone)] gates"
+}
+
+# Trunk
+# The root stands in the north band midway between the centres of the two
+# tile groups, so that both halves of the tile trunk are equally long.
+set west_x [mean_x [lrange $tiles 0 3]]
+set east_x [mean_x [lrange $tiles 4 7]]
+set root_x [expr {($west_x + $east_x) / 2}]
+set trunk [clock_buffer core_clk_root $trunk_cell $root_x $band_y [$block findNet core_clk] {}]
+
+# Tiles
+set west [clock_buffer core_clk_west $trunk_cell $west_x $band_y $trunk [lrange $tiles 0 3]]
+set east [clock_buffer core_clk_east $trunk_cell $east_x $band_y $trunk [lrange $tiles 4 7]]
+foreach side {west east} first {0 4} {
+    foreach pair {0 1} {
+        set loads [lrange $tiles [expr {$first + 2 * $pair}] [expr {$first + 2 * $pair + 1}]]
+        clock_buffer core_clk_${side}_$pair $branch_cell [mean_x $loads] $band_y [set $side] $loads
+    }
+}
+
+# West zone
+set west_zone_x [expr {$tile_left / 2}]
+set net $trunk
+foreach index {1 2} {
+    set net [clock_buffer core_clk_west_zone_$index $trunk_cell [expr {$root_x - $index * ($root_x - $west_zone_x) / 3}] $band_y $net {}]
+}
+set west_zone [clock_buffer core_clk_west_zone $trunk_cell $west_zone_x $band_y $net $gates(west)]
+clock_buffer core_clk_west_regs $trunk_cell $west_zone_x [expr {$band_y - 4}] $west_zone $flops(west)
+
+# Spine
+set spine_x [expr {$spine_right - 6.0}]
+set spine_1 [clock_buffer core_clk_spine_1 $trunk_cell $spine_x [expr {$band_y - 60}] $trunk {}]
+set spine_2 [clock_buffer core_clk_spine_2 $trunk_cell $spine_x [expr {$band_y - 120}] $spine_1 {}]
+clock_buffer core_clk_spine_regs $trunk_cell $spine_x [expr {$band_y - 90}] $spine_1 $flops(spine)
+
+# The gates whose flops lie at the foot of the spine (the packer's, the
+# drain's align gate and one chain) have the slowest trees of all. They take
+# the spine directly.
+if {[llength $gates(spine)]} {
+    clock_buffer core_clk_spine_gates $branch_cell [mean_x $gates(spine)] $south_y $spine_2 $gates(spine)
+}
+
+# South band
+# The drain gates line the whole band. Each buffer along it serves the gates
+# within 100 um.
+set south [clock_buffer core_clk_south $trunk_cell $root_x $south_y $spine_2 {}]
+clock_buffer core_clk_south_regs $trunk_cell $root_x [expr {$south_y + 3}] $south $flops(south)
+set group {}
+set index 0
+foreach gate [by_x $gates(south)] {
+    if {[llength $group] && [lindex [pin_xy $gate] 0] - [lindex [pin_xy [lindex $group 0]] 0] > 100} {
+        clock_buffer core_clk_south_$index $branch_cell [mean_x $group] $south_y $south $group
+        set group {}
+        incr index
+    }
+    lappend group $gate
+}
+if {[llength $group]} {
+    clock_buffer core_clk_south_$index $branch_cell [mean_x $group] $south_y $south $group
+}
+
+# North band
+clock_buffer core_clk_north_regs $trunk_cell [expr {$root_x - 40}] [expr {$band_y - 3}] $trunk $flops(north)
+clock_buffer core_clk_north_gates $trunk_cell [expr {$root_x + 10}] [expr {$band_y - 3}] $trunk $gates(north)
+
+# The few flops east of the spine take the trunk without a tree.
+if {[llength $flops(northeast)]} {
+    clock_buffer core_clk_northeast_regs $branch_cell [mean_x $flops(northeast)] [expr {$band_y - 3}] $trunk $flops(northeast)
+}
+
+# Trees
+# Only the nets named here get a tree, fabric_clk and the gated nets too.
+# The builder splits its list at spaces, so the escaped names are joined
+# rather than passed as a Tcl list.
+set tree_nets {fabric_clk}
+foreach name {core_clk_west_regs core_clk_spine_regs core_clk_south_regs core_clk_north_regs core_clk_north_gates} {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] > 1} { lappend tree_nets $name }
+}
+foreach gate $all_gates {
+    lappend tree_nets [[[[$gate getInst] findITerm GCLK] getNet] getName]
+}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -clk_nets [join $tree_nets " "]
+
+# SRAM taps
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the
+# nearest trunk net, so that the balancing below can delay it like any other
+# branch.
+set ram_sources [list $trunk $spine_1 $spine_2 $west_zone]
+foreach ram $rams {
+    set pin [$ram findITerm clk]
+    lassign [pin_xy $pin] x y
+    set box [$ram getBBox]
+    set x [expr {$x < ([$box xMin] + [$box xMax]) / 2000.0 ? $x - 4.0 : $x + 4.0}]
+    set best inf
+    foreach net $ram_sources {
+        lassign [[[$net getFirstOutput] getInst] getLocation] source_x source_y
+        set distance [expr {abs($source_x / 1000.0 - $x) + abs($source_y / 1000.0 - $y)}]
+        if {$distance < $best} {
+            set best $distance
+            set source $net
+        }
+    }
+    clock_buffer clkbuf_ram_[string map {/ _} [$ram getName]] $ram_cell $x $y $source [list $pin]
+}
+
+# Balance
+# The builder balances each tree on its own, and the trees behind the gates
+# not against the rest. Every branch that arrives early is delayed by buffers
+# at its input, from the trunk down to the leaves, until its mean arrival at
+# SS meets the target. A tile counts as a leaf at its pin arrival plus the
+# middle of its own latency from the view.
+set_propagated_clock [all_clocks]
+set tile_latency [tile_clock_latency SS]
+set tile_middle [expr {([lindex $tile_latency 0] + [lindex $tile_latency 1]) / 2}]
+set ram_pins {}
+foreach ram $rams { lappend ram_pins [$ram findITerm clk] }
+
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# Delay buffers are stacked where they are inserted, and legalizing spreads
+# them by a few um, so every measurement comes after legalizing.
+proc clock_sink_arrivals {} {
+    global tiles ram_pins tile_middle
+    join_fences
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set arrivals {}
+    dict for {pin corners} $pins {
+        dict set arrivals [sta::sta_to_db_pin $pin] [expr {[dict get $corners SS] * 1e12}]
+    }
+    foreach iterm [concat $tiles $ram_pins] {
+        set arrival [macro_clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] SS]
+        if {[lsearch -exact $tiles $iterm] >= 0} { set arrival [expr {$arrival + $tile_middle}] }
+        dict set arrivals $iterm $arrival
+    }
+    return $arrivals
+}
+
+set delay_count 0
+proc delay_clock_branch {inst stages} {
+    global delay_cell delay_count
+    set input [clock_input $inst]
+    set net [$input getNet]
+    lassign [$inst getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set net [clock_buffer core_clk_delay_[incr delay_count] $delay_cell [expr {$x / 1000.0}] [expr {$y / 1000.0}] $net {}]
+    }
+    $input disconnect
+    $input connect $net
+}
+
+# A branch above the leaves takes as many stages as its latest sink allows.
+# A leaf takes what brings its mean nearest the target.
+proc balance_clock {target step} {
+    global block arrivals added
+    set root [$block findInst core_clk_root]
+    set branches {}
+    set parents {}
+    set leaves {}
+    dict for {sink arrival} $arrivals {
+        set child ""
+        set net [$sink getNet]
+        set leaf 1
+        while {1} {
+            set inst [[$net getFirstOutput] getInst]
+            if {$inst eq $root} break
+            dict lappend branches $inst $arrival
+            if {$leaf} { dict set leaves $inst 1 }
+            set leaf 0
+            if {$child ne ""} { dict set parents $child $inst }
+            set child $inst
+            set net [[clock_input $inst] getNet]
+        }
+    }
+    set depths {}
+    dict for {inst times} $branches {
+        set depth 0
+        for {set up $inst} {[dict exists $parents $up]} {set up [dict get $parents $up]} { incr depth }
+        lappend depths [list $depth $inst]
+    }
+
+    set added {}
+    set total 0
+    foreach entry [lsort -integer -index 0 $depths] {
+        set inst [lindex $entry 1]
+        set shift 0
+        for {set up $inst} {[dict exists $parents $up]} {set up [dict get $parents $up]} {
+            set parent [dict get $parents $up]
+            if {[dict exists $added $parent]} { set shift [expr {$shift + [dict get $added $parent] * $step}] }
+        }
+        set times [dict get $branches $inst]
+        set latest [expr {[tcl::mathfunc::max {*}$times] + $shift}]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $shift}]
+        set stages [expr {int(floor(($target - $latest) / $step))}]
+        if {[dict exists $leaves $inst]} {
+            set stages [expr {min(round(($target - $mean) / $step), int(floor(($target + $step / 2 - $latest) / $step)))}]
+        }
+        if {$stages > 0} {
+            delay_clock_branch $inst $stages
+            dict set added $inst $stages
+            incr total $stages
+        }
+    }
+    puts [format "core_clk balance: target %.1f ps, step %.1f ps, %d delay buffers on %d branches" $target $step $total [dict size $added]]
+}
+
+# The delay of a stage is what the arrivals moved, per stage on the way to
+# each sink.
+proc delay_step {before} {
+    global arrivals added
+    set moved 0
+    set stages 0
+    dict for {sink arrival} $arrivals {
+        set count 0
+        set net [$sink getNet]
+        while {[set driver [$net getFirstOutput]] ne "NULL"} {
+            set inst [$driver getInst]
+            if {[dict exists $added $inst]} { incr count [dict get $added $inst] }
+            set net [[clock_input $inst] getNet]
+        }
+        if {$count} {
+            set moved [expr {$moved + $arrival - [dict get $before $sink]}]
+            incr stages $count
+        }
+    }
+    return [expr {$moved / $stages}]
+}
+
+# The target is 15 ps before the slowest leaf, which no delay can help.
+# Leaves as slow as that then stay within 15 ps of the rest at SS, and port
+# registers among them within the specification's 30 ps at FF, where wires
+# weigh more against the delay buffers.
+set arrivals [clock_sink_arrivals]
+set leaf_times {}
+dict for {sink arrival} $arrivals {
+    dict lappend leaf_times [[[$sink getNet] getFirstOutput] getInst] $arrival
+}
+set slowest 0
+dict for {inst times} $leaf_times {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$mean > $slowest} {
+        set slowest $mean
+        set slowest_leaf [$inst getName]
+    }
+}
+puts [format "core_clk balance: slowest leaf %s at %.1f ps" $slowest_leaf $slowest]
+set target [expr {$slowest - 15.0}]
+
+# The first pass guesses the stage delay high, so that long chains fall
+# short rather than overshoot. The later passes measure it.
+set step 16.0
+foreach pass {1 2 3} {
+    balance_clock $target $step
+    if {![dict size $added]} break
+    set before $arrivals
+    set arrivals [clock_sink_arrivals]
+    set step [delay_step $before]
+}
+
+# The SRAM step that follows connects them again.
+foreach pin $ram_pins { $pin disconnect }
