@@ -372,6 +372,3 @@ foreach pass {1 2 3} {
     set arrivals [clock_sink_arrivals]
     set step [delay_step $before]
 }
-
-# The SRAM step that follows connects them again.
-foreach pin $ram_pins { $pin disconnect }

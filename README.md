@@ -13,27 +13,36 @@ slave on its own clock.
 
 ![Placed top level](doc/images/ramona_mac_placed.png)
 
-The design is **not signed off**. Both levels are placed; clock trees,
-routing, GDS and the full sign-off run are still open (see Status).
+The design is **not signed off**. The tile `mac_tile` passes the full
+sign-off run on its routed layout (SIGNOFF PASS, run tile-signoff-1). The top
+level is placed on the routed tile, its scan chains are stitched and its first
+clock tree is built, but it has not yet been routed through to GDS or run
+through sign-off, and its clock tree misses the insertion and skew targets
+(see Status).
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile -2.8 ps, top -19.2 ps (placed, ideal clocks) | tile-place-1, top-place-2 (runs/) |
-| sustained throughput, test slots included | >= 56 MACs per cycle | 56.000 | bench `workload`, 51182d5 |
-| results with four test slots against none | same words, same cycles | equal over 2,275 words | bench `workload`, 51182d5 |
-| back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 51182d5 |
-| activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 51182d5 |
-| SLVT share of cells | <= 35% | tile 0.1%, top 0.2% (placed) | tile-place-1, top-place-2 |
-| tile starting utilization | 57% | 56.9% after the scan swap | tile-place-1 |
-| clock insertion delay, skew | <= 595 ps, <= 100 ps | not measured yet | |
-| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | not measured yet | |
-| hold at FF | >= 0 | not measured yet | |
-| tile cells (estimate 26,000) | size limit 52,000 x 1.5 | 22,353 after synthesis | tile-place-1 |
-| top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,383 after synthesis | top-place-2 |
-| RTL line and branch coverage | >= 90% | 99.0% lines, 98.6% branches | signoff coverage, 648f503 (function-1) |
-| mutants caught | 85% of 30, 70% of 20 control | pass, 4 survivors listed in runs/ | signoff mutants, 648f503 (function-1) |
+| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +26.8 ps (routed, extracted); top -63.4 ps after its first clock tree | tile-signoff-1 at 55330bc; top-cts-1 at 55330bc |
+| hold at FF | >= 0 | tile +6.9 ps; top -6.6 ps after its first clock tree | tile-signoff-1; top-cts-1 |
+| sustained throughput, test slots included | >= 56 MACs per cycle | 56.000 | bench `workload`, 55330bc |
+| results with four test slots against none | same words, same cycles | equal over 2,275 words | bench `workload`, 55330bc |
+| back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 55330bc |
+| activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 55330bc |
+| clock insertion delay from the `core_clk` pin | <= 595 ps | tile alone 206 to 253 ps; top registers 456 to 611 ps (miss) | tile-signoff-1; top-cts-1 |
+| clock skew over all sinks | <= 100 ps | tile alone 46.9 ps; top registers 154 ps (miss) | tile-signoff-1; top-cts-1 |
+| port registers from their level's mean arrival | <= 30 ps | tile 11.9 ps; top 78.8 ps (miss) | tile-signoff-1; top-cts-1 |
+| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top not measured yet | tile-signoff-1 |
+| SLVT share of cells | <= 35% | tile 0.36% (routed); top 0.2% (placed) | tile-route-1; top-place-2 |
+| tile starting utilization | 57% | 56.9% after the scan swap, 64.2% routed | tile-route-1 |
+| tile cells (estimate 26,000) | size limit 52,000 x 1.5 | 22,353 after synthesis | tile-signoff-1 |
+| top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,642 after synthesis | top-place-5 |
+| RTL line and branch coverage | >= 90% | 99.0% lines, 98.6% branches | signoff coverage, function-1 |
+| mutants caught | 85% of 30, 70% of 20 control | pass, 4 survivors listed in runs/ | signoff mutants, function-1 |
+
+Figures come from the runs named, which are recorded in `runs/` (table in
+`runs/index.rst`, sign-off figures in `runs/signoff.csv`).
 
 ## Running it
 
