@@ -530,7 +530,7 @@ columns face outward, toward a logic strip of about 10 um on each side. The
 strips hold the operand feeder near the banks (fe) and the packer near the
 FIFO macros (dp). A 256x64 macro is 16.72 × 42 um and a 256x128 macro
 16.72 × 84 um, which makes each macro column 42 + 42 + 84 = 168 um tall. With
-two 16 um bands this sets the height of the block at 200 um. The spine is
+two bands this sets the height of the block at about 200 um. The spine is
 about 65 um wide with its strips and halos.
 
 The pattern store stands upright in the west zone together with the test
@@ -556,7 +556,9 @@ The sizes follow from the synthesized tile area:
 * Outline width = west zone + 8 tile widths + 8 channels + spine + scan strip,
   with three channels between the tiles of each half and one on each side of
   the spine.
-* Outline height = 168 um + 2 × 16 um = 200 um.
+* Outline height = 168 um + south band + north band. The bands started at
+  16 um each, and the north band was widened from the first global route of
+  the top (below).
 
 The first synthesis at ``CONTEXTS`` = 8 gives these figures (flow run
 ``tile-place-1`` and ``top-place-1`` in the run table):
@@ -567,15 +569,22 @@ The first synthesis at ``CONTEXTS`` = 8 gives these figures (flow run
   We round up to 630 sites (34.02 um) and add 0.54 um on each side, so the
   tile is 35.10 × 168 um. It places at 56.9% after the swap and 59.0% after
   placement repair.
-* The outline is 431.12 × 202.5 um (2.13:1). From the south, a 16.2 um band,
-  168 um of tiles and spine, and a 16.14 um band, with 1.08 um of margin all
+* The outline is 431.12 × 207.9 um (2.07:1). From the south, a 16.2 um band,
+  168 um of tiles and spine, and a 21.54 um band, with 1.08 um of margin all
   round. From the west, a 12 um logic strip, the pattern macro (16.72 um) with
   2 um halos, four tiles with 6 um channels, a 10 um strip, the two macro
   columns (2 × 16.72 um) 4 um apart, another 10 um strip, four more tiles, and
   4 um at the east edge.
-* The die is therefore 431.12 × 202.5 = 87,302 um² (0.087 mm²), of which the
+* The die is therefore 431.12 × 207.9 = 89,630 um² (0.090 mm²), of which the
   eight tiles take 8 × 35.10 × 168 = 47,174 um², the seven macros 7,022 um²
   and the bands, strips, zones and channels the rest.
+
+The north band carries the activation, weight, preload and test vector buses
+of the western tiles and the pattern write data to the west zone, all through
+the corner beside the spine. At 16.14 um it overflowed in the first global
+route of the top (1,397 in the band and 6,823 over the western tiles, where
+nets pushed out of the band found no capacity), so it was widened by 20 rows
+to 21.54 um (run record top-cts-1).
 
 Channels hold no cells. A cell there could reach the bands only across a
 tile, over which the top has no east-west layer. Each tile has a 3 um halo on
@@ -662,7 +671,9 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 55330bc, after the first placements and the first
-gate-level simulation of the tile. The outline above is fixed from then on.
+gate-level simulation of the tile. The outline above is fixed from the
+widening of the north band on, which the first global route of the top asked
+for.
 A later RTL change needs a reason from a report, a review finding or a failing
 test, and is listed here with it.
 

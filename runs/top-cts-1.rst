@@ -1,0 +1,76 @@
+top-cts-1 and 2: the top's clock tree, and the north band
+=========================================================
+
+Both runs start from top-place-6, the top placed on the routed tile's
+abstract and views (WNS -7.1 ps, TNS -17.3 ps at SS with ideal clocks), with
+its four scan chains stitched (2,739, 2,739, 2,740 core flops and 336 fabric
+flops). Clock figures are from ``build/ramona_mac/reports/cts_clock.rpt``
+(top registers, measured as the port budgets take them) and
+``cts_clock_tree.rpt`` (every sink, tiles at their pin arrival plus the
+latency that the tile's view gives), with wires estimated from placement.
+
+top-cts-1: the tree builder alone
+---------------------------------
+
+One ``clock_tree_synthesis`` call for the whole clock, with the SRAM clock
+pins taken off and hung on register-tree leaves afterwards::
+
+    core_clk SS: 8218 sinks, arrival 456.5 to 610.8 ps, mean 535.3, skew 154.4, 456 port registers within 78.8 of the mean
+    core_clk FF: 8218 sinks, arrival 269.5 to 404.4 ps, mean 329.7, skew 134.9, 456 port registers within 60.2 of the mean
+    SS: setup WNS -63.4 ps, TNS -3252.7 ps; hold WNS 6.7 ps, TNS 0.0 ps
+    FF: setup WNS 133.5 ps, TNS 0.0 ps; hold WNS -6.6 ps, TNS -6.6 ps
+
+The builder clustered the eight tile pins in groups of four across 344 um,
+so the tile pins were reached at about 310 ps instead of the planned 200, and
+the register tree was then delayed to match the tiles' latency. Gated
+branches were balanced coarsely. Insertion (611 ps), skew (154 ps) and the
+port registers (79 ps) all missed.
+
+top-cts-2: a tree designed from the floorplan
+---------------------------------------------
+
+``flow/scripts/clock_top.tcl`` places a trunk along the north band (a root
+between the two tile groups, two half drivers, four pair drivers for the
+tile pins), taps for the west zone, the north band, the spine and the south
+band, and a tap beside each SRAM. The builder then runs only on the tap nets,
+the gated nets and ``fabric_clk``. Early branches get BUFx4f delay stages at
+their inputs, measured and legalized in three passes, toward a target 15 ps
+before the slowest leaf::
+
+    core_clk SS: 8218 sinks, arrival 328.9 to 470.6 ps, mean 455.2, skew 141.7, 456 port registers within 14.4 of the mean
+    core_clk FF: 8218 sinks, arrival 192.6 to 298.5 ps, mean 277.4, skew 106.0, 456 port registers within 20.7 of the mean
+    all sinks SS: 328.9 to 494.6 ps, skew 165.7 ps; insertion 494.6 ps, limit 595 ps: met
+    SS: setup WNS -48.7 ps, TNS -191.5 ps; hold WNS 6.0 ps, TNS 0.0 ps
+    FF: setup WNS 159.8 ps, TNS 0.0 ps; hold WNS -8.5 ps, TNS -8.5 ps
+
+Tile pins arrive at 254.5 to 266.6 ps and the SRAM pins at 455.2 to 473.4
+ps. The skew miss is one flop: ``u_remap/tile_weight[21]`` is clocked at
+340.8 ps and every other top register at 448 ps or later, so without it the
+sinks span 422 to 495 ps (73 ps). Setup misses by 48.7 ps on the clock gating
+checks of the four packer gates from ``out_ready``, whose gates are clocked
+about 190 ps before their flops. Both are open.
+
+Global route and the north band
+-------------------------------
+
+The first global route on top-cts-1 (``route.tcl``, 100 congestion
+iterations allowed) was still in its 42nd extra iteration after 40 minutes
+and was stopped. A trial of two iterations on the same database gave::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2      452202     127406   28.17%      4 / 0 / 4365
+    M4      901013     281015   31.19%      5 / 0 / 3241
+    M6      776176     157593   20.30%      3 / 0 / 767
+    Total   4702393    914511   19.45%      13 / 11 / 8509
+
+and 8,201 on top-cts-2. Sorted by place, 6,823 of the overflow lay in gcells
+of zero horizontal capacity over the four western tiles, and 1,397 in the
+north band beside them. The nets were the preload, weight, activation and
+test vector buses of the western tiles and the pattern write data to the west
+zone, which all pass the corner of the band beside the spine, and repair
+buffers that sit in the feeder strip at mid-height. Moving the six repair
+buffers whose pins all lay in one band into that band changed the overflow
+by less than 1%, so the band itself was short of tracks.
+
+The north band was widened from 16.14 to 21.54 um (20 rows), which makes the
+outline 431.12 x 207.9 um. The top is rebuilt from its floorplan with it.
