@@ -109,7 +109,37 @@ so no hold figure is given before that.
      - 0 (router)
      - 3,646 um², 64%
      - 26ecaa6
+   * - top-place-6
+     - ``ramona_mac``
+     - placement, on the routed tile
+     - -7.1
+     - -17.3
+     - 
+     - 
+     - 
+     - 
+     - 9fb35a9
+   * - top-cts-1
+     - ``ramona_mac``
+     - clock tree (builder alone)
+     - -63.4
+     - -3,253
+     - -6.6 (FF)
+     - 8,509 (trial, 2 iterations)
+     - 
+     - 60,376 um², 70%
+     - 9fb35a9
+   * - top-cts-2
+     - ``ramona_mac``
+     - clock tree (``clock_top.tcl``)
+     - -48.7
+     - -191.5
+     - -8.5 (FF)
+     - 8,201 (trial, 2 iterations)
+     - 
+     - 60,353 um², 70%
+     - 4666d3e
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
-the second trial route), tile-route-1.rst and function-1.rst beside this
-table.
+the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and
+top-cts-1 and 2) and function-1.rst beside this table.
