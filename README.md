@@ -48,9 +48,9 @@ Figures come from the runs named, which are recorded in `runs/` (table in
 
 The project needs the tools installed on the ASAP7 design machine:
 OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`) with its ASAP7
-platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog,
-KLayout's Python module, and the `signoff` command, which is the project's
-sign-off and is not part of this repository.
+platform, OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout with its Python module (`$PYTHON_EXE`), and the `signoff`
+command, which is the project's sign-off and is not part of this repository.
 
 The test command, which CI runs on every landing:
 
@@ -62,13 +62,28 @@ tile, takes the tile through global placement and the top through synthesis
 with `make ci-flow`, holds the placed tile to the floorplan targets
 (`scripts/check_floorplan.py`, which must also reject a pin on the wrong
 edge), runs the four-state reset simulation, and runs `signoff run --early`
-at both levels. A clean run takes about 15 minutes. Build products go under
-`build/`.
+at both levels. A clean run takes about 18 minutes on 15 cores. Build
+products go under `build/`.
 
-Stages by level: `make mac_tile-synth`, `mac_tile-floorplan`, `mac_tile-pdn`,
-`mac_tile-scan`, `mac_tile-global_place`, `mac_tile-place`, `mac_tile-views`,
-and the same with `ramona_mac-`. Each stage saves a database under
-`build/LEVEL/` and reruns only when the content of its inputs changes.
+The full build and sign-off, which takes hours:
+
+    make signoff
+
+It builds both levels to GDS, runs `signoff run --record` on the tile and
+then on the top, and then the project's own checks (`scripts/signoff.sh`):
+the scan shift simulation of every chain at both levels, the four-state reset
+simulation, flat timing across the hierarchy in `sta` for each mode and
+corner, clock insertion delay and skew over every sink of both levels, and
+the SLVT share of cells. Each own check also runs once on a bad input and
+must fail there. A miss that is still open stands in `signoff/pending`.
+
+Stages by level, each saving a database under `build/LEVEL/` and rerun only
+when the content of its inputs changes: `synth`, `floorplan`, `pdn`, `scan`,
+`global_place`, `place`, `stitch`, `cts`, `route` and `final` (for example
+`make build/mac_tile/cts.odb`), then `make mac_tile-gds`,
+`mac_tile-views-final` and `ramona_mac-gds`. The top is built on the routed
+tile's abstract and views, and `make bumps` rewrites the top's IR feed points
+(`signoff/ramona_mac.bumps.toml`) from its power grid.
 
 ## Layout of the repository
 
@@ -82,26 +97,28 @@ and the same with `ramona_mac-`. Each stage saves a database under
 | `constraints/` | SDC by level and mode (`func`, `shift`), and the flow's variant |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's |
-| `scripts/` | CI runner, floorplan check, layout picture |
+| `scripts/` | CI and sign-off runners, own checks (floorplan, scan shift, flat timing, clock insertion, SLVT share, four-state reset), bump feed points, layout picture |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Status
 
 Closed: specification and interface, review table, reference model, RTL of
-both levels, a testbench of twelve runs that all pass, coverage and mutants,
-constraints for both modes at both levels, and the flow through placement at
-both levels with the floorplan check, and a four-state reset simulation in
-Icarus (`scripts/four_state_reset.sh`) in which no control output is unknown
-after reset.
+both levels (frozen at 55330bc, see the specification), a testbench of twelve
+runs that all pass, coverage and mutants, constraints for both modes at both
+levels, the floorplan check, the four-state reset simulation, and the tile
+from synthesis to GDS and hand-off views with SIGNOFF PASS (tile-signoff-1),
+its scan shift simulation included.
 
 Open, in the order they will be taken up:
 
-- Scan chains stitched by location, the scan shift simulation, clock trees,
-  routing and GDS at both levels, and the tile's hand-off views from the
-  routed database.
-- The first complete `signoff run` at both levels, its figures in
-  `runs/signoff.csv`, and every miss listed in `signoff/pending`.
-- The project's own scripts for what `signoff` does not measure: clock
-  insertion and skew over all sinks, SLVT share and flat timing across the
-  hierarchy.
-- RTL freeze, which has not been declared.
+- The top: routing, GDS and its first full `signoff run`. It is being rebuilt
+  with the north band widened to 21.54 um, which the first global route of
+  the top asked for (top-cts-1). The clock tree of `clock_top.tcl` meets the
+  insertion limit at CTS but leaves one early flop (skew 165.7 ps over all
+  sinks, 73 ps without it) and a 48.7 ps setup miss on the packer's clock
+  gates.
+- The project's own checks on the routed top: flat timing, clock insertion
+  and skew over both levels, SLVT share and the top's scan shift simulation
+  have been seen to fail on their bad inputs, but have not yet run on a routed
+  top.
+- One complete `make signoff` from a clean checkout.
