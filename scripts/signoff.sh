@@ -10,7 +10,10 @@ cores=${SIGNOFF_CORES:-8}
 # The tile first: the top's levels check reads its run.
 step tile signoff run signoff/mac_tile.toml -j $cores --record
 step top signoff run signoff/ramona_mac.toml -j $cores --record
-grep -h "^SIGNOFF" build/signoff/mac_tile/log.txt build/signoff/ramona_mac/log.txt 2>/dev/null
+for level in mac_tile ramona_mac; do
+    python3 -c "import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))['verdict'])" \
+        $level build/signoff/$level/report.json || echo "$level: no report"
+done
 
 # Own checks, each with a run that must fail
 step_pending scan_shift_tile make mac_tile-scan-sim
