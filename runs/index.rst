@@ -139,7 +139,27 @@ so no hold figure is given before that.
      - 
      - 60,353 um², 70%
      - 4666d3e
+   * - top-place-7
+     - ``ramona_mac``
+     - placement, north band 21.54 um
+     - -1.9
+     - -3.9
+     - 
+     - 
+     - 
+     - 
+     - a812131
+   * - top-cts-3
+     - ``ramona_mac``
+     - clock tree (``clock_top.tcl``)
+     - -44.4
+     - -123.3
+     - +4.8 (FF)
+     - 614 (trial, 2 iterations)
+     - 
+     - 
+     - a812131
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
-the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and
-top-cts-1 and 2) and function-1.rst beside this table.
+the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7
+and top-cts-1 to 3) and function-1.rst beside this table.

@@ -74,3 +74,36 @@ by less than 1%, so the band itself was short of tracks.
 
 The north band was widened from 16.14 to 21.54 um (20 rows), which makes the
 outline 431.12 x 207.9 um. The top is rebuilt from its floorplan with it.
+
+top-place-7 and top-cts-3: the widened band
+-------------------------------------------
+
+With the 21.54 um north band (commit a812131), the top placed at
+WNS -1.9 ps and TNS -3.9 ps with no slew miss, and the same clock script
+gave::
+
+    core_clk SS: 8218 sinks, arrival 423.7 to 463.7 ps, mean 448.4, skew 40.1, 456 port registers within 10.4 of the mean
+    core_clk FF: 8218 sinks, arrival 250.5 to 298.9 ps, mean 272.9, skew 48.4, 456 port registers within 21.8 of the mean
+    all sinks SS: 414.3 to 481.2 ps, skew 67.0 ps; insertion 481.2 ps, limit 595 ps: met
+    all sinks FF: 250.5 to 308.6 ps, skew 58.1 ps
+    SS: setup WNS -44.4 ps, TNS -123.3 ps; hold WNS 7.7 ps, TNS 0.0 ps
+    FF: setup WNS 160.3 ps, TNS 0.0 ps; hold WNS 4.8 ps, TNS 0.0 ps
+
+Insertion, skew over all sinks and the port registers now meet their limits
+at CTS with estimated wires. The setup miss is still the packer's clock
+gating checks. The nets that the scan stitching made after placement repair
+are not buffered yet (the worst is the scan input wire of chain 19 across the
+die, 1.77 ns of slew), which repair at global route is left to fix.
+
+A trial global route of two iterations on top-cts-3 gave a total overflow of
+614, against 8,201 on top-cts-2::
+
+    M2      484123     119256   24.63%      3 / 0 / 250
+    M4      963397     283115   29.39%      2 / 0 / 234
+    M6      818507     153936   18.81%      3 / 0 / 84
+    Total   4998191    886110   17.73%      8 / 7 / 614
+
+What is left lies between x = 150 and 200 um, in the band beside the spine
+(252) and over the westernmost tile next to it (316), on a handful of nets
+such as ``read_act_bank`` and ``u_drain/line_tag[2][2]`` whose pins sit in
+the feeder strip at mid-height.
