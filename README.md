@@ -15,24 +15,23 @@ slave on its own clock.
 
 The design is **not signed off**. The tile `mac_tile` passes the full
 sign-off run on its routed layout (SIGNOFF PASS, run tile-signoff-1). The top
-level is placed on the routed tile, its scan chains are stitched and its first
+level is placed on the routed tile, its scan chains are stitched and its
 clock tree is built, but it has not yet been routed through to GDS or run
-through sign-off, and its clock tree misses the insertion and skew targets
-(see Status).
+through sign-off (see Status).
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +26.8 ps (routed, extracted); top -63.4 ps after its first clock tree | tile-signoff-1 at 55330bc; top-cts-1 at 55330bc |
-| hold at FF | >= 0 | tile +6.9 ps; top -6.6 ps after its first clock tree | tile-signoff-1; top-cts-1 |
+| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +26.8 ps (routed, extracted); top -44.4 ps after its clock tree (estimated wires) | tile-signoff-1 at 55330bc; top-cts-3 at a812131 |
+| hold at FF | >= 0 | tile +6.9 ps; top +4.8 ps after its clock tree | tile-signoff-1; top-cts-3 |
 | sustained throughput, test slots included | >= 56 MACs per cycle | 56.000 | bench `workload`, 55330bc |
 | results with four test slots against none | same words, same cycles | equal over 2,275 words | bench `workload`, 55330bc |
 | back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 55330bc |
 | activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 55330bc |
-| clock insertion delay from the `core_clk` pin | <= 595 ps | tile alone 206 to 253 ps; top registers 456 to 611 ps (miss) | tile-signoff-1; top-cts-1 |
-| clock skew over all sinks | <= 100 ps | tile alone 46.9 ps; top registers 154 ps (miss) | tile-signoff-1; top-cts-1 |
-| port registers from their level's mean arrival | <= 30 ps | tile 11.9 ps; top 78.8 ps (miss) | tile-signoff-1; top-cts-1 |
+| clock insertion delay from the `core_clk` pin | <= 595 ps | 481.2 ps over all sinks of both levels (estimated wires, tiles from their views) | top-cts-3 |
+| clock skew over all sinks | <= 100 ps | 67.0 ps over all sinks of both levels (same basis) | top-cts-3 |
+| port registers from their level's mean arrival | <= 30 ps | tile 11.9 ps; top 10.4 ps at SS, 21.8 ps at FF | tile-signoff-1; top-cts-3 |
 | static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top not measured yet | tile-signoff-1 |
 | SLVT share of cells | <= 35% | tile 0.36% (routed); top 0.2% (placed) | tile-route-1; top-place-2 |
 | tile starting utilization | 57% | 56.9% after the scan swap, 64.2% routed | tile-route-1 |
@@ -111,12 +110,13 @@ its scan shift simulation included.
 
 Open, in the order they will be taken up:
 
-- The top: routing, GDS and its first full `signoff run`. It is being rebuilt
-  with the north band widened to 21.54 um, which the first global route of
-  the top asked for (top-cts-1). The clock tree of `clock_top.tcl` meets the
-  insertion limit at CTS but leaves one early flop (skew 165.7 ps over all
-  sinks, 73 ps without it) and a 48.7 ps setup miss on the packer's clock
-  gates.
+- The top: routing, GDS and its first full `signoff run`. With the north
+  band widened to 21.54 um, which the first global route asked for, its
+  clock tree meets insertion, skew and the port-register limit at CTS
+  (top-cts-3), and a trial global route overflows by 614 instead of 8,201.
+  Setup misses by 44.4 ps on the clock gating checks of the packer's output
+  gates, and the scan nets stitched after placement repair still need
+  buffering.
 - The project's own checks on the routed top: flat timing, clock insertion
   and skew over both levels, SLVT share and the top's scan shift simulation
   have been seen to fail on their bad inputs, but have not yet run on a routed
