@@ -107,3 +107,33 @@ What is left lies between x = 150 and 200 um, in the band beside the spine
 (252) and over the westernmost tile next to it (316), on a handful of nets
 such as ``read_act_bank`` and ``u_drain/line_tag[2][2]`` whose pins sit in
 the feeder strip at mid-height.
+
+top-route-1: global route on top-cts-3
+--------------------------------------
+
+The global route of ``route.tcl`` on top-cts-3 needed 43 extra iterations
+and 33 minutes to clear its overflow, and ended with none::
+
+    Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+    M2      484123     125108   25.84%      0 / 0 / 0
+    M4      963397     282173   29.29%      0 / 0 / 0
+    M7      789468      18904    2.39%      0 / 0 / 0
+    Total   4998191    951366   19.03%      0 / 0 / 0
+
+Repair with the routed estimates then found 658 slew and 8 capacitance
+misses (900 buffers in 440 nets, among them the scan nets) and 517 setup
+endpoints::
+
+    Iter  | ... |    WNS   |   StTNS    | Viol | Worst
+       0* | ... | -135.799 | -17375.3   |  517 | u_tile7/sig_sel[1]
+    final | ... | -111.792 | -15553.1   |  321 | u_packer/u_out_gate/u_icg/ENA
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 2088 endpoints with hold violations.
+
+Setup at global route is 67 ps worse than at CTS. The worst endpoints are the
+enable of the packer's output clock gate, which depends on ``out_ready``
+through logic although the plan registers every top port next to its pin,
+and the signature select into the tiles (``sig_sel``), which crosses the
+south band to the far tiles within the tile's 600 ps input budget. Both call
+for RTL or budget work, which is the next step. Detailed routing had not
+finished when this record was written.
