@@ -33,7 +33,7 @@ through sign-off (see Status).
 | clock skew over all sinks | <= 100 ps | 67.0 ps over all sinks of both levels (same basis) | top-cts-3 |
 | port registers from their level's mean arrival | <= 30 ps | tile 11.9 ps; top 10.4 ps at SS, 21.8 ps at FF | tile-signoff-1; top-cts-3 |
 | static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top not measured yet | tile-signoff-1 |
-| SLVT share of cells | <= 35% | tile 0.36% (routed); top 0.2% (placed) | tile-route-1; top-place-2 |
+| SLVT share of cells | <= 35% | 0.37% of 237,571 cells (top after its clock tree, eight routed tiles), `scripts/slvt_share.py` | top-cts-3, tile-route-1 |
 | tile starting utilization | 57% | 56.9% after the scan swap, 64.2% routed | tile-route-1 |
 | tile cells (estimate 26,000) | size limit 52,000 x 1.5 | 22,353 after synthesis | tile-signoff-1 |
 | top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,642 after synthesis | top-place-5 |
