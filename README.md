@@ -11,7 +11,7 @@ against an expected value; a mismatch retires the column for good and raises
 streams, the descriptor scoreboard, seven SRAM macros and an AHB-Lite register
 slave on its own clock.
 
-![Placed top level](doc/images/ramona_mac_placed.png)
+![Top level after its clock tree, run top-cts-3: eight tiles, the spine of SRAMs, the bands and the west zone; M6 straps in red](doc/images/ramona_mac_cts.png)
 
 The design is **not signed off**. The tile `mac_tile` passes the full
 sign-off run on its routed layout (SIGNOFF PASS, run tile-signoff-1). The top
