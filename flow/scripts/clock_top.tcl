@@ -9,10 +9,11 @@ set ram_cell BUFx6f_ASAP7_75t_L
 set delay_cell BUFx4f_ASAP7_75t_L
 
 # A buffer at (x, y) um on the input net, driving the loads on a new net of
-# its own name
+# the given name. The buffer takes the name with _buffer appended, because a
+# net and an instance of one name cannot stand together in a Verilog netlist.
 proc clock_buffer {name cell x y input loads} {
     global block db dbu
-    set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $cell] ${name}_buffer]
     $inst setLocation [expr {round($x * $dbu / 54) * 54}] [expr {round($y * $dbu / 270) * 270}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
@@ -269,7 +270,7 @@ proc delay_clock_branch {inst stages} {
 # A leaf takes what brings its mean nearest the target.
 proc balance_clock {target step} {
     global block arrivals added
-    set root [$block findInst core_clk_root]
+    set root [$block findInst core_clk_root_buffer]
     set branches {}
     set parents {}
     set leaves {}
