@@ -135,5 +135,11 @@ enable of the packer's output clock gate, which depends on ``out_ready``
 through logic although the plan registers every top port next to its pin,
 and the signature select into the tiles (``sig_sel``), which crosses the
 south band to the far tiles within the tile's 600 ps input budget. Both call
-for RTL or budget work, which is the next step. Detailed routing had not
-finished when this record was written.
+for RTL or budget work, which is the next step.
+
+The run was then stopped during hold repair. The shift simulation of the
+netlist written after top-cts-3 had found that ``clock_top.tcl`` gave each of
+its buffers the name of the net it drives, which Icarus refuses in a Verilog
+netlist (``'core_clk_south_1' has already been declared in this scope``).
+The buffers now take the net's name with ``_buffer`` appended, and the top is
+rebuilt from its clock tree.
