@@ -143,3 +143,8 @@ its buffers the name of the net it drives, which Icarus refuses in a Verilog
 netlist (``'core_clk_south_1' has already been declared in this scope``).
 The buffers now take the net's name with ``_buffer`` appended, and the top is
 rebuilt from its clock tree.
+
+The shift simulation of the rebuilt netlist after the clock tree, with the
+routed tile's netlist under it, then passed::
+
+    SCAN SHIFT PASS: 20 chains, 36674 flops

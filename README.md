@@ -120,5 +120,6 @@ Open, in the order they will be taken up:
 - The project's own checks on the routed top: flat timing, clock insertion
   and skew over both levels, SLVT share and the top's scan shift simulation
   have been seen to fail on their bad inputs, but have not yet run on a routed
-  top.
+  top. The top's shift simulation passes on its netlist after the clock tree
+  (20 chains, 36,674 flops, top-cts-3).
 - One complete `make signoff` from a clean checkout.
