@@ -20,7 +20,7 @@ the chip.
 
 Ports, stream and descriptor formats, the register map and the outcome of
 each pair of requests that can meet are given in *Ramona-MAC interface*.
-RTL freeze has not been declared yet.
+The RTL is frozen (see RTL freeze below).
 
 Units
 -----
@@ -676,6 +676,20 @@ widening of the north band on, which the first global route of the top asked
 for.
 A later RTL change needs a reason from a report, a review finding or a failing
 test, and is listed here with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - change and its reason
+   * - ``output_packer``
+     - ``out_data`` loads through a plain enable instead of a clock gate, and
+       the output slots' gates no longer wait for ``out_ready``. In run
+       top-route-1 the gate enables took ``out_ready`` (470 ps input delay)
+       against gates clocked about 230 ps before the port registers, with a
+       79 ps gate setup, and missed by up to 112 ps after repair at global
+       route. Latency and the order of words are unchanged.
 
 Verification
 ------------

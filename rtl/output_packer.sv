@@ -126,7 +126,10 @@ module output_packer (
   end
 
   // Output buffer. A word that arrives while the buffer is empty and out_data
-  // is free goes straight to out_data.
+  // is free goes straight to out_data. Every arriving word is also written
+  // into the slot at the tail, which is free, and the tail moves only when the
+  // word stays. The slot clock gates therefore never wait for out_ready, which
+  // arrives late in the cycle.
   logic [1:0]   slot_head;
   logic [1:0]   slot_tail;
   logic [1:0]   slot_count;
@@ -165,7 +168,7 @@ module output_packer (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (slot_push && slot_tail == 2'(i)),
+      .enable      (arrival && slot_tail == 2'(i)),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -177,10 +180,10 @@ module output_packer (
     assign slot[i] = word;
   end
 
-  // Port register. out_valid follows the core_rst_n pin so that it drops in
-  // the cycle after the reset is sampled.
-  logic out_clk;
-
+  // Port registers. out_valid follows the core_rst_n pin so that it drops in
+  // the cycle after the reset is sampled. out_data takes a plain load enable
+  // and no clock gate, because a gate's enable would need out_ready a setup
+  // time of the gate before its early clock.
   always_ff @(posedge clk) begin
     if (!port_rst_n)
       out_valid <= 1'b0;
@@ -188,15 +191,9 @@ module output_packer (
       out_valid <= load_slot || load_bypass || (out_valid && !out_ready);
   end
 
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (load_slot || load_bypass),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_data <= load_slot ? slot[slot_head] : fifo_rdata;
+  always_ff @(posedge clk) begin
+    if (load_slot || load_bypass)
+      out_data <= slot_count != 2'd0 ? slot[slot_head] : fifo_rdata;
   end
 
   // Checks, from the first reset on, because flip-flops can power up with
