@@ -18,11 +18,16 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+file delete $reports/global_route_clock.rpt
+foreach clock [all_clocks] {
+    report_clock_arrivals [get_name $clock] $reports/global_route_clock.rpt
+}
+report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 > $reports/global_route_hold.rpt
 
 # Repair after global route
 # Extraction gives long wires about a quarter more capacitance than the
 # global route's estimate, so slew and capacitance are repaired with margin.
-estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 25
 repair_timing -setup -setup_margin 5
 
@@ -32,12 +37,16 @@ repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 join_fences
-detailed_placement
+
+# A repair buffer on a wire across the spine can land over an SRAM, more than
+# 100 rows from a free site, so the legalizer may look as far as placement's.
+detailed_placement -max_displacement {500 400}
 optimize_mirroring
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes SS -format slack_only -digits 1 > $reports/global_route_slack.rpt
 report_checks -path_delay min -scenes FF -format slack_only -digits 1 >> $reports/global_route_slack.rpt
+write_db $::env(BUILD_DIR)/global_route.odb
 
 # Detailed route
 detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
