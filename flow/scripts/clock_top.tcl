@@ -234,12 +234,20 @@ proc clock_input {inst} {
 }
 
 # Delay buffers are stacked where they are inserted, and legalizing spreads
-# them by a few um, so every measurement comes after legalizing.
+# them by a few um, so every measurement comes after legalizing. Arrivals are
+# measured on a short global route rather than on placement estimates: the
+# branches in the crowded north band and the west zone came out up to 60 ps
+# later on a global route than their estimates said, the spine's 11 ps.
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
 proc clock_sink_arrivals {} {
     global tiles ram_pins tile_middle
     join_fences
     detailed_placement
-    estimate_parasitics -placement
+    global_route -congestion_iterations 3 -allow_congestion
+    estimate_parasitics -global_routing
     lassign [::clock_arrival::measure core_clk] name pins means
     set arrivals {}
     dict for {pin corners} $pins {
@@ -373,3 +381,8 @@ foreach pass {1 2 3} {
     set arrivals [clock_sink_arrivals]
     set step [delay_step $before]
 }
+
+# Arrivals on the last short global route, beside the placement estimates
+# that the stage's own report gives
+file delete $::env(BUILD_DIR)/reports/cts_clock_groute.rpt
+report_clock_arrivals core_clk $::env(BUILD_DIR)/reports/cts_clock_groute.rpt
