@@ -183,10 +183,21 @@ include flow/checks.mk
 
 # Full sign-off
 # Builds both levels to GDS, then runs the sign-off command at both levels
-# and the project's own checks (scripts/signoff.sh). It takes hours.
-.PHONY: signoff
-signoff: build/mac_tile/final.gds $(TILE_FINAL_VIEWS) build/ramona_mac/final.gds
-	bash scripts/signoff.sh
+# and the project's own checks (scripts/signoff.sh). It takes hours. The
+# tile's run starts as soon as the tile is built, so with make -j it goes on
+# beside the top's flow, and the top's levels check then reads its record.
+SIGNOFF_CORES ?= 8
+
+build/signoff/mac_tile.rc: build/mac_tile/final.gds $(TILE_FINAL_VIEWS)
+	@mkdir -p $(@D)
+	signoff run signoff/mac_tile.toml -j $(SIGNOFF_CORES) --record > build/signoff/mac_tile.log 2>&1; echo $$? > $@
+	tail -1 build/signoff/mac_tile.log
+
+.PHONY: signoff signoff-tile
+signoff-tile: build/signoff/mac_tile.rc
+
+signoff: build/signoff/mac_tile.rc build/ramona_mac/final.gds
+	SIGNOFF_CORES=$(SIGNOFF_CORES) bash scripts/signoff.sh
 
 # Checks run on every landing
 .PHONY: ci

@@ -7,8 +7,13 @@ mkdir -p $log_dir
 source scripts/steps.sh
 cores=${SIGNOFF_CORES:-8}
 
-# The tile first: the top's levels check reads its run.
-step tile signoff run signoff/mac_tile.toml -j $cores --record
+# The tile's run is make's (build/signoff/mac_tile.rc), and the top's levels
+# check reads its record.
+tile_run() {
+    cat build/signoff/mac_tile.log
+    test "$(cat build/signoff/mac_tile.rc)" -eq 0
+}
+step tile tile_run
 step top signoff run signoff/ramona_mac.toml -j $cores --record
 for level in mac_tile ramona_mac; do
     python3 -c "import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))['verdict'])" \

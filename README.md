@@ -66,10 +66,11 @@ products go under `build/`.
 
 The full build and sign-off, which takes hours:
 
-    make signoff
+    make -j3 signoff NUM_CORES=12
 
-It builds both levels to GDS, runs `signoff run --record` on the tile and
-then on the top, and then the project's own checks (`scripts/signoff.sh`):
+It builds both levels to GDS, runs `signoff run --record` on the tile as
+soon as the tile is built (beside the top's flow, with `-j`) and on the top
+once it is built, and then the project's own checks (`scripts/signoff.sh`):
 the scan shift simulation of every chain at both levels, the four-state reset
 simulation, flat timing across the hierarchy in `sta` for each mode and
 corner, clock insertion delay and skew over every sink of both levels, and
