@@ -159,7 +159,48 @@ so no hold figure is given before that.
      - 
      - 
      - a812131
+   * - top-route-1
+     - ``ramona_mac``
+     - global route and setup repair, stopped in hold repair
+     - -111.8
+     - -15,553
+     - 
+     - 0
+     - 
+     - 
+     - a812131
+   * - top-route-2
+     - ``ramona_mac``
+     - global route and repair, stopped in legalization (DPL-0036)
+     - -94.4
+     - -15,062
+     - -55.6 (FF)
+     - 0
+     - 
+     - 
+     - db4b33c
+   * - top-place-8
+     - ``ramona_mac``
+     - placement
+     - 0.0
+     - 0.0
+     - 
+     - 
+     - 
+     - 
+     - 0aedf06
+   * - top-cts-4
+     - ``ramona_mac``
+     - clock tree (``clock_top.tcl``)
+     - +4.0
+     - 0.0
+     - +4.6 (FF)
+     - 
+     - 
+     - 
+     - 0aedf06
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
-the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7
-and top-cts-1 to 3) and function-1.rst beside this table.
+the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7,
+top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
+top-place-8 and top-cts-4) and function-1.rst beside this table.

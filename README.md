@@ -103,7 +103,9 @@ tile's abstract and views, and `make bumps` rewrites the top's IR feed points
 ## Status
 
 Closed: specification and interface, review table, reference model, RTL of
-both levels (frozen at 55330bc, see the specification), a testbench of twelve
+both levels (frozen at 55330bc, with one later change to the output
+packer at 0aedf06 that the top's global route called for, see the
+specification), a testbench of twelve
 runs that all pass, coverage and mutants, constraints for both modes at both
 levels, the floorplan check, the four-state reset simulation, and the tile
 from synthesis to GDS and hand-off views with SIGNOFF PASS (tile-signoff-1),
