@@ -80,11 +80,13 @@ $(eval $(call stage,ramona_mac,place,place.tcl,build/ramona_mac/global_place.odb
 $(eval $(call stage,mac_tile,stitch,scan_stitch.tcl,build/mac_tile/place.odb,flow/scripts/fences.tcl flow/scripts/scan_chains.tcl))
 $(eval $(call stage,mac_tile,cts,cts.tcl,build/mac_tile/stitch.odb,$(BACKEND_SCRIPTS) flow/mac_tile/settings.tcl $(TILE_SDC)))
 $(eval $(call stage,mac_tile,route,route.tcl,build/mac_tile/cts.odb,$(BACKEND_SCRIPTS) flow/mac_tile/settings.tcl $(TILE_SDC)))
-$(eval $(call stage,mac_tile,final,final.tcl,build/mac_tile/route.odb,$(BACKEND_SCRIPTS) $(TILE_SDC)))
+$(eval $(call stage,mac_tile,eco,eco.tcl,build/mac_tile/route.odb,$(BACKEND_SCRIPTS) flow/scripts/extract.tcl flow/mac_tile/settings.tcl $(TILE_SDC)))
+$(eval $(call stage,mac_tile,final,final.tcl,build/mac_tile/eco.odb,$(BACKEND_SCRIPTS) $(TILE_SDC)))
 
 $(eval $(call stage,ramona_mac,cts,cts.tcl,build/ramona_mac/stitch.odb $(TILE_FINAL_VIEWS),$(BACKEND_SCRIPTS) flow/scripts/clock_top.tcl flow/scripts/clock_report.tcl flow/ramona_mac/settings.tcl $(TOP_SDC)))
 $(eval $(call stage,ramona_mac,route,route.tcl,build/ramona_mac/cts.odb,$(BACKEND_SCRIPTS) flow/ramona_mac/settings.tcl $(TOP_SDC)))
-$(eval $(call stage,ramona_mac,final,final.tcl,build/ramona_mac/route.odb,$(BACKEND_SCRIPTS) $(TOP_SDC)))
+$(eval $(call stage,ramona_mac,eco,eco.tcl,build/ramona_mac/route.odb,$(BACKEND_SCRIPTS) flow/scripts/extract.tcl flow/ramona_mac/settings.tcl $(TOP_SDC)))
+$(eval $(call stage,ramona_mac,final,final.tcl,build/ramona_mac/eco.odb,$(BACKEND_SCRIPTS) $(TOP_SDC)))
 
 # The final stage also writes the DEF, the netlist and the SPEF.
 build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;

@@ -3,7 +3,7 @@ set corners {SS TT FF}
 source flow/scripts/corners.tcl
 
 set level $::env(LEVEL)
-read_db $::env(BUILD_DIR)/route.odb
+read_db $::env(BUILD_DIR)/eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/${level}_flow.sdc
 source $platform/setRC.tcl

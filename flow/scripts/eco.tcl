@@ -1,0 +1,92 @@
+source flow/scripts/fences.tcl
+source flow/scripts/reports.tcl
+set corners {SS TT FF}
+source flow/scripts/corners.tcl
+
+set level $::env(LEVEL)
+read_db $::env(BUILD_DIR)/route.odb
+set ::clock_tree_built 1
+read_sdc constraints/${level}_flow.sdc
+source $platform/setRC.tcl
+source flow/$level/settings.tcl
+set_dont_use $::env(DONT_USE)
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set reports $::env(BUILD_DIR)/reports
+set block [ord::get_db_block]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3}]
+
+# Extracted parasitics
+# Extraction drops the router's patches from the database it runs on, so it
+# runs in a session of its own and this one reads its SPEF.
+exec openroad -exit -no_init -threads [ord::thread_count] flow/scripts/extract.tcl >@ stdout 2>@ stderr
+foreach corner $corners {
+    read_spef -corner $corner $::env(BUILD_DIR)/eco_route.spef
+}
+report_slack $reports/eco_before.rpt $corners
+
+# Cells, places and masters before the repair
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Hold repair
+# repair_timing leaves a few endpoints in each round (RSZ-0064). Those get a
+# delay cell in front of the failing pin, which is what the repair would
+# have put there.
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -setup_margin 5
+set added 0
+foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max [expr {$hold_margin * 1e-12}]] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input" || [$pin is_top_level_port]} continue
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    incr added
+}
+puts "ECO: $added delay cells in front of endpoints left by repair_timing"
+
+# Legalize the new cells alone, then reroute every net whose pins were
+# changed or moved. A routed cell that the legalizer moved would short the
+# wires around its new place, so the cells that were there before are locked.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+join_fences
+detailed_placement -max_displacement {500 400}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+    incr changed
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: $changed cells new, moved or resized, [dict size $touched] nets to reroute"
+if {$changed == 0} {
+    write_db $::env(BUILD_DIR)/eco.odb
+    exit
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+write_db $::env(BUILD_DIR)/eco.odb

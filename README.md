@@ -79,7 +79,9 @@ must fail there. A miss that is still open stands in `signoff/pending`.
 
 Stages by level, each saving a database under `build/LEVEL/` and rerun only
 when the content of its inputs changes: `synth`, `floorplan`, `pdn`, `scan`,
-`global_place`, `place`, `stitch`, `cts`, `route` and `final` (for example
+`global_place`, `place`, `stitch`, `cts`, `route`, `eco` (hold repair on the
+routed layout with extracted parasitics, then an incremental route) and
+`final` (for example
 `make build/mac_tile/cts.odb`), then `make mac_tile-gds`,
 `mac_tile-views-final` and `ramona_mac-gds`. The top is built on the routed
 tile's abstract and views, and `make bumps` rewrites the top's IR feed points
