@@ -199,8 +199,49 @@ so no hold figure is given before that.
      - 
      - 
      - 0aedf06
+   * - tile-route-2
+     - ``mac_tile``
+     - route (full-1, 12 threads), SIGNOFF PASS
+     - +25.3
+     - 0.0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 3,646 um², 64%
+     - 78a6a00
+   * - top-place-9
+     - ``ramona_mac``
+     - placement (full-1)
+     - -0.6
+     - -0.6
+     - 
+     - 
+     - 
+     - 59,688 um², 68%
+     - 78a6a00
+   * - top-cts-5
+     - ``ramona_mac``
+     - clock tree balanced on short global routes (full-1)
+     - -1.8
+     - -1.8
+     - +4.9 (FF)
+     - 
+     - 
+     - 60,401 um², 68%
+     - 78a6a00
+   * - top-route-3
+     - ``ramona_mac``
+     - global route and repair; detailed route unfinished (full-1)
+     - -749.4
+     - 
+     - -286.3 (FF)
+     - 0
+     - 14,100 (first pass)
+     - 
+     - 78a6a00
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
 the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7,
 top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
-top-place-8 and top-cts-4) and function-1.rst beside this table.
+top-place-8 and top-cts-4), full-1.rst (the first clean ``make signoff``: tile-route-2,
+top-place-9, top-cts-5 and top-route-3) and function-1.rst beside this table.
