@@ -195,6 +195,16 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -clk_nets [join $tree_nets " "]
 
+# The builder gives each root net double spacing. A short global route drops
+# that rule where the band is crowded (GRT-0273) and a full one keeps it, and
+# kept there it sent the operand gate's root net 600 um round the spine's
+# corner (354 ps at FF), so the top's tree is built and routed without it.
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 # SRAM taps
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the
 # nearest trunk net, so that the balancing below can delay it like any other
