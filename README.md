@@ -14,24 +14,25 @@ slave on its own clock.
 ![Top level after its clock tree, run top-cts-3: eight tiles, the spine of SRAMs, the bands and the west zone; M6 straps in red](doc/images/ramona_mac_cts.png)
 
 The design is **not signed off**. The tile `mac_tile` passes the full
-sign-off run on its routed layout (SIGNOFF PASS, run tile-signoff-1). The top
-level is placed on the routed tile, its scan chains are stitched and its
-clock tree is built, but it has not yet been routed through to GDS or run
-through sign-off (see Status).
+sign-off run on its routed layout (SIGNOFF PASS, runs tile-signoff-1 and
+full-1). The top level has been placed on the routed tile, given its scan
+chains and clock tree, and routed globally with repair, but it has not yet
+reached GDS or a sign-off run, and its clock tree must be rebuilt after the
+full global route put one gated branch 354 ps late (see Status).
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +26.8 ps (routed, extracted); top -44.4 ps after its clock tree (estimated wires) | tile-signoff-1 at 55330bc; top-cts-3 at a812131 |
-| hold at FF | >= 0 | tile +6.9 ps; top +4.8 ps after its clock tree | tile-signoff-1; top-cts-3 |
+| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +25.3 ps (routed, extracted); top -1.8 ps after its clock tree (estimated wires), -749.4 ps at global route after repair | full-1 at 78a6a00 (tile-route-2, top-cts-5, top-route-3) |
+| hold at FF | >= 0 | tile +6.9 ps; top +4.9 ps after its clock tree, -286.3 ps at global route after repair | full-1 |
 | sustained throughput, test slots included | >= 56 MACs per cycle | 56.000 | bench `workload`, 55330bc |
 | results with four test slots against none | same words, same cycles | equal over 2,275 words | bench `workload`, 55330bc |
 | back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 55330bc |
 | activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 55330bc |
-| clock insertion delay from the `core_clk` pin | <= 595 ps | 481.2 ps over all sinks of both levels (estimated wires, tiles from their views) | top-cts-3 |
-| clock skew over all sinks | <= 100 ps | 67.0 ps over all sinks of both levels (same basis) | top-cts-3 |
-| port registers from their level's mean arrival | <= 30 ps | tile 11.9 ps; top 10.4 ps at SS, 21.8 ps at FF | tile-signoff-1; top-cts-3 |
+| clock insertion delay from the `core_clk` pin | <= 595 ps | 490.8 ps over all sinks of both levels after the clock tree (estimated wires, tiles from their views); top registers up to 865.4 ps at global route | full-1 (top-cts-5, top-route-3) |
+| clock skew over all sinks | <= 100 ps | 103.3 ps over all sinks of both levels after the clock tree (same basis); top registers 56.5 ps on the tree stage's last short route, 408.8 ps at global route | full-1 |
+| port registers from their level's mean arrival | <= 30 ps | tile 10.4 ps; top 22.0 ps at SS and 23.8 ps at FF on the tree stage's last short route, 41.8 and 47.3 ps at global route | full-1 |
 | static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top not measured yet | tile-signoff-1 |
 | SLVT share of cells | <= 35% | 0.37% of 237,571 cells (top after its clock tree, eight routed tiles), `scripts/slvt_share.py` | top-cts-3, tile-route-1 |
 | tile starting utilization | 57% | 56.9% after the scan swap, 64.2% routed | tile-route-1 |
@@ -107,24 +108,32 @@ tile's abstract and views, and `make bumps` rewrites the top's IR feed points
 Closed: specification and interface, review table, reference model, RTL of
 both levels (frozen at 55330bc, with one later change to the output
 packer at 0aedf06 that the top's global route called for, see the
-specification), a testbench of twelve
+specification), a testbench of sixteen
 runs that all pass, coverage and mutants, constraints for both modes at both
 levels, the floorplan check, the four-state reset simulation, and the tile
-from synthesis to GDS and hand-off views with SIGNOFF PASS (tile-signoff-1),
-its scan shift simulation included.
+from synthesis to GDS and hand-off views with SIGNOFF PASS (tile-signoff-1,
+and again in full-1 from a clean checkout), its scan shift simulation
+included.
 
 Open, in the order they will be taken up:
 
-- The top: routing, GDS and its first full `signoff run`. With the north
-  band widened to 21.54 um, which the first global route asked for, its
-  clock tree meets insertion, skew and the port-register limit at CTS
-  (top-cts-3), and a trial global route overflows by 614 instead of 8,201.
-  Setup misses by 44.4 ps on the clock gating checks of the packer's output
-  gates, and the scan nets stitched after placement repair still need
-  buffering.
+- The top's clock tree. Balanced on short global routes it met skew (56.5
+  ps) and the port-register limit (22.0 ps at SS, 23.8 ps at FF) among the
+  top's registers, but the full global route kept the tree builder's double
+  spacing on the operand gate's root net, which the short routes had
+  dropped, and detoured it by about 600 um (354 ps at FF). Hold then missed
+  by 382 ps and repair stopped at -284.6 ps. The rule now comes off every net
+  of the top's tree (commit 8351dfd), and the tree and the route must be
+  rebuilt with it (full-1).
+- The top's route to GDS and its first full `signoff run`, then the ECO
+  stage on the routed top, which has so far been tried only on a copy of the
+  tile. The functional timing of the scan join into `u_tile0` (-268 ps at
+  global route) must be read again on the rebuilt clock.
 - The project's own checks on the routed top: flat timing, clock insertion
   and skew over both levels, SLVT share and the top's scan shift simulation
   have been seen to fail on their bad inputs, but have not yet run on a routed
   top. The top's shift simulation passes on its netlist after the clock tree
   (20 chains, 36,674 flops, top-cts-3).
-- One complete `make signoff` from a clean checkout.
+- One complete `make signoff` from a clean checkout. The first, full-1 at
+  78a6a00, took the tile through sign-off (PASS) in 1 h 40 min and was in
+  the top's detailed route when the session ended, 4 h in.
