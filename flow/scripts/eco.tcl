@@ -38,7 +38,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -setup_margin 5
 set added 0
 foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 200 -endpoint_path_count 1 \
-        -slack_max [expr {$hold_margin * 1e-12}]] {
+        -slack_max $hold_margin] {
     set pin [get_property $path endpoint]
     if {[get_property $pin direction] ne "input" || [$pin is_top_level_port]} continue
     insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
