@@ -40,6 +40,9 @@ project's own checks did not run.
    * - top detailed route, first pass
      - 19:36
      - 38.5 min, 14,100 violations
+   * - top detailed route, second pass
+     - 20:15
+     - 4,057 violations at 90% after 53 min in all
 
 The tile
 --------
@@ -101,7 +104,10 @@ therefore balanced on routes that the final route did not reproduce.
 ``clock_top.tcl`` now takes the rule off every net of the top's tree once
 the builder is done, so that the balancing routes and the final one see the
 same nets. A full global route of the full-1 clock tree with the rule taken
-off was started to confirm it and had not finished when the session ended.
+off (181 nets), run at low priority beside the detailed route, was stopped
+by its 90-minute limit in its 56th extra iteration, where the full-1 route
+had converged after 44. The fix is therefore not confirmed yet, and whether
+the route without the rule converges as fast is not known.
 
 Repair after the global route then ran on the late clock::
 

@@ -135,5 +135,5 @@ Open, in the order they will be taken up:
   top. The top's shift simulation passes on its netlist after the clock tree
   (20 chains, 36,674 flops, top-cts-3).
 - One complete `make signoff` from a clean checkout. The first, full-1 at
-  78a6a00, took the tile through sign-off (PASS) in 1 h 40 min and was in
-  the top's detailed route when the session ended, 4 h in.
+  78a6a00, took the tile through sign-off (PASS) in 1 h 40 min and was
+  stopped in the second pass of the top's detailed route, about 5.5 h in.
