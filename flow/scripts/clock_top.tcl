@@ -284,6 +284,30 @@ proc delay_clock_branch {inst stages} {
     $input connect $net
 }
 
+# A leaf whose mean lies past the target gives back delay buffers that an
+# earlier pass put at its input. A single buffer costs about twice as much
+# as one more in a chain, so a pass that adds lone buffers can overshoot.
+proc remove_clock_delay {inst stages} {
+    global block
+    set input [clock_input $inst]
+    set removed 0
+    while {$removed < $stages} {
+        set net [$input getNet]
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match core_clk_delay_*_buffer [$driver getName]]} break
+        if {[llength [$net getITerms]] != 2} break
+        set upstream [[$driver findITerm A] getNet]
+        $input disconnect
+        [$driver findITerm A] disconnect
+        [$driver findITerm Y] disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        $input connect $upstream
+        incr removed
+    }
+    return $removed
+}
+
 # A branch above the leaves takes as many stages as its latest sink allows.
 # A leaf takes what brings its mean nearest the target.
 proc balance_clock {target step} {
@@ -316,6 +340,7 @@ proc balance_clock {target step} {
 
     set added {}
     set total 0
+    set taken 0
     foreach entry [lsort -integer -index 0 $depths] {
         set inst [lindex $entry 1]
         set shift 0
@@ -334,9 +359,15 @@ proc balance_clock {target step} {
             delay_clock_branch $inst $stages
             dict set added $inst $stages
             incr total $stages
+        } elseif {[dict exists $leaves $inst] && $stages < 0} {
+            set removed [remove_clock_delay $inst [expr {-$stages}]]
+            if {$removed} {
+                dict set added $inst [expr {-$removed}]
+                incr taken $removed
+            }
         }
     }
-    puts [format "core_clk balance: target %.1f ps, step %.1f ps, %d delay buffers on %d branches" $target $step $total [dict size $added]]
+    puts [format "core_clk balance: target %.1f ps, step %.1f ps, %d delay buffers added and %d removed on %d branches" $target $step $total $taken [dict size $added]]
 }
 
 # The delay of a stage is what the arrivals moved, per stage on the way to
@@ -353,9 +384,12 @@ proc delay_step {before} {
             if {[dict exists $added $inst]} { incr count [dict get $added $inst] }
             set net [[clock_input $inst] getNet]
         }
-        if {$count} {
+        if {$count > 0} {
             set moved [expr {$moved + $arrival - [dict get $before $sink]}]
             incr stages $count
+        } elseif {$count < 0} {
+            set moved [expr {$moved + [dict get $before $sink] - $arrival}]
+            incr stages [expr {-$count}]
         }
     }
     return [expr {$moved / $stages}]
@@ -384,7 +418,7 @@ set target [expr {$slowest - 15.0}]
 # The first pass guesses the stage delay high, so that long chains fall
 # short rather than overshoot. The later passes measure it.
 set step 16.0
-foreach pass {1 2 3} {
+foreach pass {1 2 3 4} {
     balance_clock $target $step
     if {![dict size $added]} break
     set before $arrivals
