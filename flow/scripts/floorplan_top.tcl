@@ -16,16 +16,19 @@ read_sdc constraints/ramona_mac_flow.sdc
 # Outline
 # From the south: a band of 60 rows (16.2 um) for the drain network, the
 # tiles and the spine (168 um, the height of 42 + 42 + 84 um of fakeram), and
-# a band of 21.54 um for the operand distribution, 762 rows of core in all.
-# The north band had 16.14 um until the first global route of the top, which
-# overflowed by 1,397 in that band and by 6,823 over the western tiles, where
-# nets between the spine and the west zone had no room in the band.
+# a band of 32.34 um for the operand distribution, 802 rows of core in all.
+# Every net between the spine and the west half crosses the band above the
+# spine's west corner, since the tiles leave no horizontal layer. At 21.54 um
+# that crossing was full: the global route needed 60 extra iterations (94
+# min), wires over the tiles were pushed out only late, and the clock nets
+# there detoured until the port registers lay 64 ps from the mean. At 32.34
+# um it needed 4 (2 min), and the clock kept its balance.
 # From the west: a zone of 12 um of logic and the pattern macro (16.72 um)
 # with its halos, four tiles (35.10 um each, from the tile's own outline)
 # with 6 um channels, a 10 um strip beside each macro column's pins, the two
 # macro columns (16.72 um each) with a 4 um gap, and 4 um on the east edge
 # for the scan ports. With a margin of 1.08 um all round, that is about
-# 431 x 207.9 um, 2.1 times as wide as tall.
+# 431 x 218.7 um, 2.0 times as wide as tall.
 set db [ord::get_db]
 set tile_width [expr {[[$db findMaster mac_tile] getWidth] / 1000.0}]
 set ram_width [expr {[[$db findMaster fakeram_256x64] getWidth] / 1000.0}]
@@ -37,7 +40,7 @@ set strip 10.0
 set band_south 16.2
 set tile_bottom [expr {$margin + $band_south}]
 set tile_top [expr {$tile_bottom + 168.0}]
-set core_top [expr {$margin + 762 * 0.27}]
+set core_top [expr {$margin + 802 * 0.27}]
 
 set pattern_x [expr {$margin + 12.0 + $halo}]
 set tile_x {}
