@@ -239,9 +239,30 @@ so no hold figure is given before that.
      - 14,100 (first pass)
      - 
      - 78a6a00
+   * - top-route-4
+     - ``ramona_mac``
+     - clock tree and global route, stopped in repair (21.54 um band)
+     - -363.0 (before repair)
+     - 
+     - 
+     - 0 after 60 extra iterations
+     - 
+     - 
+     - c081fc4
+   * - top-groute-3
+     - ``ramona_mac``
+     - placement, clock tree and global route (trial, 32.34 um band)
+     - 
+     - 
+     - 
+     - 0 after 4 extra iterations
+     - 
+     - 
+     - fe9137e
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
 the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7,
 top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
 top-place-8 and top-cts-4), full-1.rst (the first clean ``make signoff``: tile-route-2,
-top-place-9, top-cts-5 and top-route-3) and function-1.rst beside this table.
+top-place-9, top-cts-5 and top-route-3), top-groute-3.rst (runs top-route-4
+and top-groute-3) and function-1.rst beside this table.
