@@ -79,8 +79,13 @@ foreach tile {0 1 2 3 4 5 6 7} {
 # column (W0, W1, O1) is mirrored to face east. The banks sit at the north
 # end beside the operand distribution, and the output macros at the south
 # end beside the drain network.
-set bank_top [expr {$tile_top - 42}]
-set bank_bottom [expr {$tile_top - 84}]
+# Stacked edge to edge, the end pins of one macro lie 48 nm from the next
+# one's obstruction, and the router left those four wires 0.048 um from it on
+# M4 (top-route-5). One row between the macros of a column clears the rule.
+# The column then reaches 0.54 um into the north band.
+set ram_gap 0.27
+set bank_bottom [expr {$tile_bottom + 84 + $ram_gap}]
+set bank_top [expr {$bank_bottom + 42 + $ram_gap}]
 place_macro -macro_name u_feeder/u_act0/u_ram -location [list $west_ram_x $bank_top] -orientation R0
 place_macro -macro_name u_feeder/u_act1/u_ram -location [list $west_ram_x $bank_bottom] -orientation R0
 place_macro -macro_name u_packer/u_out0/u_ram -location [list $west_ram_x $tile_bottom] -orientation R0
