@@ -11,30 +11,30 @@ against an expected value; a mismatch retires the column for good and raises
 streams, the descriptor scoreboard, seven SRAM macros and an AHB-Lite register
 slave on its own clock.
 
-![Top level after its clock tree, run top-cts-3: eight tiles, the spine of SRAMs, the bands and the west zone; M6 straps in red](doc/images/ramona_mac_cts.png)
+![Top level after detailed route, run top-route-5: eight tiles, the spine of SRAMs, the bands and the west zone; M4 in grey, M6 in red, M7 in green](doc/images/ramona_mac_routed.png)
 
 The design is **not signed off**. The tile `mac_tile` passes the full
 sign-off run on its routed layout (SIGNOFF PASS, runs tile-signoff-1 and
-full-1). The top level has been placed on the routed tile, given its scan
-chains and clock tree, and routed globally with repair, but it has not yet
-reached GDS or a sign-off run, and its clock tree must be rebuilt after the
-full global route put one gated branch 354 ps late (see Status).
+full-1). The top level has been routed once (top-route-5), with four M4
+spacing violations left where the spine's SRAMs stood edge to edge. Its
+ECO stage, final database, GDS and sign-off run, and a complete `make
+signoff` from a clean checkout, have not finished yet (see Status).
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +25.3 ps (routed, extracted); top -1.8 ps after its clock tree (estimated wires), -749.4 ps at global route after repair | full-1 at 78a6a00 (tile-route-2, top-cts-5, top-route-3) |
-| hold at FF | >= 0 | tile +6.9 ps; top +4.9 ps after its clock tree, -286.3 ps at global route after repair | full-1 |
+| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +25.3 ps (routed, extracted); top -20.7 ps routed and extracted on the tile's views, -539.2 ps in flat timing across both levels (`tv_act` into the tiles) | tile: full-1 at 78a6a00; top: top-route-5 at fe9137e |
+| hold at FF | >= 0 | tile +6.9 ps; top -8.1 ps routed, before its ECO stage (flat: -8.1 ps functional, -2.3 ps in shift) | full-1; top-route-5 |
 | sustained throughput, test slots included | >= 56 MACs per cycle | 56.000 | bench `workload`, 55330bc |
 | results with four test slots against none | same words, same cycles | equal over 2,275 words | bench `workload`, 55330bc |
 | back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 55330bc |
 | activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 55330bc |
-| clock insertion delay from the `core_clk` pin | <= 595 ps | 490.8 ps over all sinks of both levels after the clock tree (estimated wires, tiles from their views); top registers up to 865.4 ps at global route | full-1 (top-cts-5, top-route-3) |
-| clock skew over all sinks | <= 100 ps | 103.3 ps over all sinks of both levels after the clock tree (same basis); top registers 56.5 ps on the tree stage's last short route, 408.8 ps at global route | full-1 |
-| port registers from their level's mean arrival | <= 30 ps | tile 10.4 ps; top 22.0 ps at SS and 23.8 ps at FF on the tree stage's last short route, 41.8 and 47.3 ps at global route | full-1 |
+| clock insertion delay from the `core_clk` pin | <= 595 ps | 540.7 ps at SS over all sinks of both levels (routed top before its ECO stage, extracted, `scripts/clock_insertion.tcl`) | top-route-5 |
+| clock skew over all sinks | <= 100 ps | 76.4 ps at SS and 64.5 ps at FF over all sinks of both levels (same run) | top-route-5 |
+| port registers from their level's mean arrival | <= 30 ps | tile 10.4 ps; top 18.2 ps at SS and 18.7 ps at FF on the full global route | full-1; top-route-5 |
 | static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top not measured yet | tile-signoff-1 |
-| SLVT share of cells | <= 35% | 0.37% of 237,571 cells (top after its clock tree, eight routed tiles), `scripts/slvt_share.py` | top-cts-3, tile-route-1 |
+| SLVT share of cells | <= 35% | 0.49% of 239,900 cells (routed top, eight routed tiles), `scripts/slvt_share.py` | top-route-5, full-1 |
 | tile starting utilization | 57% | 56.9% after the scan swap, 64.2% routed | tile-route-1 |
 | tile cells (estimate 26,000) | size limit 52,000 x 1.5 | 22,353 after synthesis | tile-signoff-1 |
 | top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,642 after synthesis | top-place-5 |
@@ -117,23 +117,27 @@ included.
 
 Open, in the order they will be taken up:
 
-- The top's clock tree. Balanced on short global routes it met skew (56.5
-  ps) and the port-register limit (22.0 ps at SS, 23.8 ps at FF) among the
-  top's registers, but the full global route kept the tree builder's double
-  spacing on the operand gate's root net, which the short routes had
-  dropped, and detoured it by about 600 um (354 ps at FF). Hold then missed
-  by 382 ps and repair stopped at -284.6 ps. The rule now comes off every net
-  of the top's tree (commit 8351dfd), and the tree and the route must be
-  rebuilt with it (full-1).
-- The top's route to GDS and its first full `signoff run`, then the ECO
-  stage on the routed top, which has so far been tried only on a copy of the
-  tile. The functional timing of the scan join into `u_tile0` (-268 ps at
-  global route) must be read again on the rebuilt clock.
-- The project's own checks on the routed top: flat timing, clock insertion
-  and skew over both levels, SLVT share and the top's scan shift simulation
-  have been seen to fail on their bad inputs, but have not yet run on a routed
-  top. The top's shift simulation passes on its netlist after the clock tree
+- The top's route with one row between the stacked SRAMs (commit 5d1d19d),
+  which should clear the four M4 spacing violations of top-route-5, then its
+  ECO stage, final database, GDS and first full `signoff run`. The ECO stage
+  of top-route-5 was still routing when this was written.
+- Setup into the tiles in flat timing. One driver in `u_test` sends each
+  `tv_act` bit to all eight tiles on one wire, and flat timing across both
+  levels reads -539.2 ps at SS there (into `u_tile7`), where the top's own
+  timing on the tile's views reads -20.7 ps for the whole design. The tile's
+  view does not show the slow edge at its pins, so the top's repair did not
+  buffer that net (top-route-5).
+- Hold at FF: -8.1 ps on the routed top before its ECO stage, and -2.3 ps in
+  shift in flat timing.
+- The project's own checks on the top's final netlist. On the routed top
+  (before its ECO stage) clock insertion (540.7 ps) and skew (76.4 ps) over
+  all sinks of both levels and the SLVT share pass, and flat timing fails as
+  above. The top's scan shift simulation has run only after the clock tree
   (20 chains, 36,674 flops, top-cts-3).
-- One complete `make signoff` from a clean checkout. The first, full-1 at
-  78a6a00, took the tile through sign-off (PASS) in 1 h 40 min and was
-  stopped in the second pass of the top's detailed route, about 5.5 h in.
+- One complete `make signoff` from a clean checkout. full-1 (78a6a00) took
+  the tile through sign-off (PASS) and was stopped in the top's detailed
+  route; full-2 (c081fc4, its top restarted at fe9137e with the wider band)
+  was stopped in the top's detailed route so that top-route-5 had the
+  machine. With the wider band the top's global route takes minutes instead
+  of 1.5 hours and its detailed route 74 minutes, so from the stage times
+  seen so far a whole run should take about 6 hours.
