@@ -101,10 +101,19 @@ the test vector that ``u_test`` sends to every tile::
     1866.0 v u_tile7/tv_act_q[17]$_DFF_P_/D               slack -539.2 ps
 
 One inverter drives the bit to all eight tile pins on a wire of about 370
-um, and the first cell inside each tile is a hold cell. The top's own timing,
-on the tile's Liberty view, reads -20.7 ps for the whole design, so it does
-not see this edge, and repair at the top left the net alone. The miss stands
-in ``signoff/pending`` under ``flat_timing``.
+um, and the first cell inside each tile is a hold cell. The top's own timing
+on the tile's Liberty view, with the same SPEF, gives this path as::
+
+     623.2 v u_test/_0938_/Y (INVx8_ASAP7_75t_R)          124.0 fF
+    1171.3 v u_tile7/tv_act[17] (mac_tile)                slew 1641.7 ps, 548.1 ps of wire
+      -3.9     library setup time                         slack -11.5 ps
+
+The view's setup time at the pin does not grow with the slew, while the
+hold cell behind the pin takes 1,194 ps on that edge. No slew limit applies
+at the tile's pins either, so repair at the top left the net alone. The miss
+stands in ``signoff/pending`` under ``flat_timing``. A slew limit on the
+tile's input pins in the top's flow constraints would have the repair
+buffer such nets; it is not in yet.
 
 full-2
 ------

@@ -124,9 +124,11 @@ Open, in the order they will be taken up:
 - Setup into the tiles in flat timing. One driver in `u_test` sends each
   `tv_act` bit to all eight tiles on one wire, and flat timing across both
   levels reads -539.2 ps at SS there (into `u_tile7`), where the top's own
-  timing on the tile's views reads -20.7 ps for the whole design. The tile's
-  view does not show the slow edge at its pins, so the top's repair did not
-  buffer that net (top-route-5).
+  timing on the tile's views reads -20.7 ps for the whole design. The edge
+  reaches the tile pins with 1,642 ps of slew, which the view's setup time
+  does not follow and no slew limit catches, so the top's repair did not
+  buffer that net (top-route-5). A slew limit on the tile pins in the top's
+  flow constraints is the next change.
 - Hold at FF: -8.1 ps on the routed top before its ECO stage, and -2.3 ps in
   shift in flat timing.
 - The project's own checks on the top's final netlist. On the routed top
