@@ -74,9 +74,12 @@ and put one delay cell in front of an endpoint left over::
 
 The ECO stage repairs hold only, so the setup miss at SS stays.
 
-When this record was written the ECO stage's detailed route was in its
-second pass (39 violations after the first, the four above among them), so
-the run has no final database, GDS or sign-off run yet.
+The ECO stage's detailed route went through every pass of the design again
+(39 violations after the first, 18 minutes each for the first two) and was
+in its 60th pass with the same four violations left, 72 minutes into the
+stage, when this record was written. The run therefore has no final
+database, GDS or sign-off run yet. The ECO's route should be limited to the
+regions it touched, since a full pass of the top costs as much as the change.
 
 The project's own checks on the routed top
 -------------------------------------------
