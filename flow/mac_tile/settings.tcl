@@ -10,3 +10,6 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 # Most pins are reached on M2, so it keeps the most headroom, and M4 to M6
 # take the longer wires.
 set layer_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15}
+
+# Repair after global route
+set route_setup_margin 5

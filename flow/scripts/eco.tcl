@@ -88,5 +88,9 @@ if {$changed == 0} {
     exit
 }
 global_route -end_incremental
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# The router sweeps the whole block in each of its first passes, however few
+# nets were touched. Violations it has not cleared after 20 passes stay for
+# sign-off to report.
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
 write_db $::env(BUILD_DIR)/eco.odb

@@ -29,7 +29,7 @@ report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 > $report
 # Extraction gives long wires about a quarter more capacitance than the
 # global route's estimate, so slew and capacitance are repaired with margin.
 repair_design -slew_margin 30 -cap_margin 25
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $route_setup_margin
 
 # Hold keeps 10 ps here, about 3 ps of which the extracted layout loses. The
 # rest is left for flat timing at the top, which can read in-tile hold a few
