@@ -50,6 +50,41 @@ output_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# Inputs that the logic does not read
+[[allow]]
+what = "unread_input"
+names = ["desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]", "desc_data[52]", "desc_data[53]",
+    "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]", "desc_data[58]", "desc_data[59]",
+    "desc_data[60]", "desc_data[61]"]
+reason = "descriptor bits 61:48 belong to neither kind of descriptor and are ignored (interface specification, Descriptors)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave answers IDLE and BUSY alike and NONSEQ and SEQ alike, so only bit 1 of the transfer type is read"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.status_ack", "u_ahb_regs.write_request", "u_core_regs.status_toggle", "u_core_regs.write_ack"]
+reason = "toggle handshakes between the AHB slave and the core registers, each bit into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_alive", "fabric_alive"]
+reason = "each domain's registered reset, taken into the other domain's in-reset flag through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.status_*"]
+to = ["u_ahb_regs.mirror_*"]
+reason = "status held in the core registers while a status toggle is open; the slave takes it when the synchronised toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.write_kind", "u_ahb_regs.write_value"]
+reason = "held by the slave while a write request is open; the core registers take them when the synchronised request changes"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
