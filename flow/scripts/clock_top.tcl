@@ -205,6 +205,81 @@ foreach net [$block getNets] {
     }
 }
 
+# Wide leaves
+# The builder leaves some leaf buffers at a branch point of its tree rather
+# than among their flops, and some leaves take two groups of flops 60 um
+# apart. Their far pins then see over 60 ps of slew at TT. Each leaf buffer
+# moves to the middle of its flops, and a leaf wider than 30 um is split at
+# its widest gap, the far group taking a copy of the buffer.
+proc sink_span {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [pin_xy $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    return [list [expr {max($width, $height)}] [expr {$width >= $height ? 0 : 1}] $centre_x $centre_y]
+}
+
+proc place_at {inst x y} {
+    global dbu
+    $inst setLocation [expr {round($x * $dbu / 54) * 54}] [expr {round($y * $dbu / 270) * 270}]
+}
+
+set wide_leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+    if {![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+            set sinks {}
+            break
+        }
+        lappend sinks $iterm
+    }
+    if {[llength $sinks] > 1} { lappend wide_leaves [list [$driver getInst] $sinks] }
+}
+set split_count 0
+set moved_count 0
+while {[llength $wide_leaves]} {
+    set wide_leaves [lassign $wide_leaves leaf]
+    lassign $leaf inst sinks
+    lassign [sink_span $sinks] span axis centre_x centre_y
+    if {$span > 30.0 && [llength $sinks] > 1} {
+        set sorted [lsort -real -index 0 [lmap iterm $sinks {list [lindex [pin_xy $iterm] $axis] $iterm}]]
+        set cut 1
+        set widest 0
+        for {set index 1} {$index < [llength $sorted]} {incr index} {
+            set gap [expr {[lindex $sorted $index 0] - [lindex $sorted [expr {$index - 1}] 0]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $index
+            }
+        }
+        set near [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 1}]
+        set far [lmap entry [lrange $sorted $cut end] {lindex $entry 1}]
+        lassign [sink_span $far] far_span far_axis far_x far_y
+        set input [[$inst findITerm A] getNet]
+        set copy [clock_buffer clknet_split_[incr split_count] [[$inst getMaster] getName] $far_x $far_y $input $far]
+        lappend wide_leaves [list $inst $near] [list [[$copy getFirstOutput] getInst] $far]
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x / 1000.0 - $centre_x) + abs($y / 1000.0 - $centre_y) > 10.0} {
+        place_at $inst $centre_x $centre_y
+        incr moved_count
+    }
+}
+puts "Wide leaves: $split_count split, $moved_count leaf buffers moved to their flops"
+
 # SRAM taps
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the
 # nearest trunk net, so that the balancing below can delay it like any other

@@ -10,17 +10,19 @@ set_voltage_domain -power VDD -ground VSS
 # The top's own rows get the tile's lower grid, M1 and M2 rails with M5 and
 # M6 straps. M7 straps take the M6 straps of the top and of the tiles up to
 # the M8 and M9 mesh, which spans the die under the bumps. M6 and M8 run the
-# same way, so pdngen finds no channel between them without M7. The M9 pitch
-# of 16.2 um puts a strap of each supply under every 16 um bump pad,
-# wherever the pad falls.
+# same way, so pdngen finds no channel between them without M7. M8 and M9
+# carry no signals, so they take the widest strap the rules allow (2 um) at
+# half the pitch they had. On the routed top this cut the static drop from
+# 5.2% to 3.5% (top-signoff-1). The M9 pitch of 8.1 um puts two straps of
+# each supply under every 16 um bump pad, wherever the pad falls.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 8.1 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -37,12 +39,12 @@ define_pdn_grid -name tiles -macro -cells mac_tile -grid_over_boundary
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Spine and pattern macros
-# The spine's six macros draw several times the array's current density, so
-# their own M8 and M9 straps replace the die's there at half the pitch. Their
-# M4 pins join the M5 straps that cross them.
+# The spine's six macros draw several times the array's current density.
+# Their M4 pins join the M5 straps that cross them, and the grid's own M8 and
+# M9 straps, as dense as the die's, take their place over each macro.
 define_pdn_grid -name rams -macro -cells {fakeram_256x64 fakeram_256x128} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid rams -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid rams -layer M9 -width 1.6 -spacing 1.6 -pitch 8.1 -offset 1.0
+add_pdn_stripe -grid rams -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid rams -layer M9 -width 2.0 -spacing 1.6 -pitch 8.1 -offset 1.0
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M7 M8}
 add_pdn_connect -grid rams -layers {M8 M9} -cut_pitch 0.114
