@@ -622,8 +622,11 @@ apart, and it also feeds the densest load in the block.
 That load is the spine. Its six macros are counted at full rate, 5 mW per
 256x64 and 8 mW per 256x128, which is 4 × 5 + 2 × 8 = 36 mW. Spread over the
 65 × 168 um of the spine this is about 3.3 W/mm², and over the 5,600 um² of
-the macros themselves about 6.4 W/mm². The M8 and M9 pitch is halved over the
-spine for that reason. The pattern store adds 8 mW in the west zone, and
+the macros themselves about 6.4 W/mm². The M8 and M9 straps are therefore 2 um
+wide, the widest that M8 allows, at a pitch of 10.8 um on M8 and 8.1 um on M9
+over the whole block. The plan had halved the pitch over the macros alone,
+and the first sign-off run on the routed top read 5.2% of drop there
+(top-signoff-1). The pattern store adds 8 mW in the west zone, and
 the macros are counted at 44 mW in all. These SRAM figures are assumptions,
 and the IR results that use them are estimates.
 

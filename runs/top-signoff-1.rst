@@ -118,10 +118,17 @@ with the sign-off run's instance powers:
      - 3.63%
    * - the same, with M5, M6 and M7 straps of their own over the SRAMs
      - failed, the SRAMs' M4 pins lost their vias
+   * - the third grid with M7 at 5.4 um pitch over the whole die
+     - 2.82%
+   * - the same, with M5 and M6 at 2.7 um pitch over the whole die
+     - 1.80%
 
-The third grid went into the flow (commit 0bcedcc). It still misses the
-2.5% limit, and what is left lies in M6 and M7 over the SRAMs and in the
-SRAMs' own M4 pins (7.6, 8.1 and 3.9 mV at the worst segments).
+The third grid went into the flow (commit 0bcedcc), because M8 and M9 carry
+no signals. It still misses the 2.5% limit, and what is left lies in M6 and
+M7 over the SRAMs and in the SRAMs' own M4 pins (7.6, 8.1 and 3.9 mV at the
+worst segments). The last two grids meet the limit but take a fifth of the
+M7 tracks over the tiles, where the top's long wires run, and as much of M5
+and M6 in the top's logic. Their effect on routing has not been tried.
 
 Slack and routing
 -----------------
