@@ -14,11 +14,11 @@ tile_run() {
     test "$(cat build/signoff/mac_tile.rc)" -eq 0
 }
 step tile tile_run
-step top signoff run signoff/ramona_mac.toml -j $cores --record
-for level in mac_tile ramona_mac; do
-    python3 -c "import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))['verdict'])" \
-        $level build/signoff/$level/report.json || echo "$level: no report"
-done
+
+# The top's run takes about an hour, most of it in DRC, and the own checks
+# read only the final netlists and parasitics, so they run beside it.
+signoff run signoff/ramona_mac.toml -j $cores --record > $log_dir/top_run.log 2>&1 &
+top_pid=$!
 
 # Own checks, each with a run that must fail
 step_pending scan_shift_tile make mac_tile-scan-sim
@@ -35,6 +35,19 @@ step_pending slvt_share make slvt-share
 step slvt_share_rejects make slvt-share-rejects
 step_pending floorplan make check-floorplan check-floorplan-top
 step floorplan_rejects make check-floorplan-rejects
+
+# The top's run
+wait $top_pid
+top_status=$?
+top_run() {
+    cat $log_dir/top_run.log
+    return $top_status
+}
+step top top_run
+for level in mac_tile ramona_mac; do
+    python3 -c "import json, sys; print(sys.argv[1], json.load(open(sys.argv[2]))['verdict'])" \
+        $level build/signoff/$level/report.json || echo "$level: no report"
+done
 
 echo "$passed passed, $open_items open, $failed failed"
 if [ "$failed" -ne 0 ]; then
