@@ -10,6 +10,21 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # As in the tile. M7 carries the long vertical wires over the tiles.
 set layer_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 
+# Repair
+# The tile and SRAM views carry no slew limit on their input pins, so repair
+# takes one for the whole design once every cell is placed. Without it, one
+# driver sent tv_act to all eight tiles with 1.6 ns of slew (top-route-5).
+# Global placement goes without the limit. There it pulled seven test-vector
+# flops 250 um away from their clock gate, and that gate's tree came out
+# 150 ps later than the rest (full-3).
+set unplaced 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isPlaced]} { incr unplaced }
+}
+if {$unplaced == 0} {
+    set_max_transition 320 [current_design]
+}
+
 # Repair after global route
 # Rerouting the repair's own cells cost the top 44 ps of setup at SS
 # (top-route-5), and extraction gave back less than that.
