@@ -65,8 +65,9 @@ either with the tile Liberty or flat with the tile netlist and its SPEF.
 Pins and outline
 ----------------
 
-The outline is a rectangle about twice as wide as it is tall and 200 um high.
-Its width is set from synthesis and fixed at RTL freeze.
+The outline is 431.12 × 224.1 um, about twice as wide as it is tall. It was
+set from synthesis at RTL freeze, and its bands were widened after the first
+global routes of the top (see the specification).
 
 .. list-table::
    :header-rows: 1

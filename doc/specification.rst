@@ -569,13 +569,13 @@ The first synthesis at ``CONTEXTS`` = 8 gives these figures (flow run
   We round up to 630 sites (34.02 um) and add 0.54 um on each side, so the
   tile is 35.10 × 168 um. It places at 56.9% after the swap and 59.0% after
   placement repair.
-* The outline is 431.12 × 218.7 um (1.97:1). From the south, a 16.2 um band,
+* The outline is 431.12 × 224.1 um (1.92:1). From the south, a 21.6 um band,
   168 um of tiles and spine, and a 32.34 um band, with 1.08 um of margin all
   round. From the west, a 12 um logic strip, the pattern macro (16.72 um) with
   2 um halos, four tiles with 6 um channels, a 10 um strip, the two macro
   columns (2 × 16.72 um) 4 um apart, another 10 um strip, four more tiles, and
   4 um at the east edge.
-* The die is therefore 431.12 × 218.7 = 94,286 um² (0.094 mm²), of which the
+* The die is therefore 431.12 × 224.1 = 96,614 um² (0.097 mm²), of which the
   eight tiles take 8 × 35.10 × 168 = 47,174 um², the seven macros 7,022 um²
   and the bands, strips, zones and channels the rest.
 
@@ -591,6 +591,13 @@ top's port registers lay 64 ps from the mean arrival (run top-route-4). The
 band was then widened by another 40 rows to 32.34 um. The global route then
 converged after 4 extra iterations, and the clock arrivals kept the balance
 of the clock stage (run top-groute-3).
+
+The south band carries the drain network, the packer's strip and the
+result-stream registers, which sit under the spine next to their pins. At
+16.2 um its corner west of the spine overflowed: 1,490 after three global
+route iterations on the placed top, and the full route had not converged
+after 35 extra iterations (run full-3). Widened by 20 rows to 21.6 um, the
+same stage routed globally without overflow (run top-place-10).
 
 Channels hold no cells. A cell there could reach the bands only across a
 tile, over which the top has no east-west layer. Each tile has a 3 um halo on

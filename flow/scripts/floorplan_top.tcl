@@ -14,9 +14,13 @@ link_design ramona_mac
 read_sdc constraints/ramona_mac_flow.sdc
 
 # Outline
-# From the south: a band of 60 rows (16.2 um) for the drain network, the
-# tiles and the spine (168 um, the height of 42 + 42 + 84 um of fakeram), and
-# a band of 32.34 um for the operand distribution, 802 rows of core in all.
+# From the south: a band of 80 rows (21.6 um) for the drain network and the
+# result stream, the tiles and the spine (168 um, the height of 42 + 42 + 84
+# um of fakeram), and a band of 32.34 um for the operand distribution, 822
+# rows of core in all. The south band's corner west of the spine, where the
+# packer and the result-stream registers meet the drain network, overflowed
+# at 16.2 um (1,490 after three global-route iterations, full-3), and routed
+# without overflow at 21.6 um.
 # Every net between the spine and the west half crosses the band above the
 # spine's west corner, since the tiles leave no horizontal layer. At 21.54 um
 # that crossing was full: the global route needed 60 extra iterations (94
@@ -28,7 +32,7 @@ read_sdc constraints/ramona_mac_flow.sdc
 # with 6 um channels, a 10 um strip beside each macro column's pins, the two
 # macro columns (16.72 um each) with a 4 um gap, and 4 um on the east edge
 # for the scan ports. With a margin of 1.08 um all round, that is about
-# 431 x 218.7 um, 2.0 times as wide as tall.
+# 431 x 224.1 um, 1.9 times as wide as tall.
 set db [ord::get_db]
 set tile_width [expr {[[$db findMaster mac_tile] getWidth] / 1000.0}]
 set ram_width [expr {[[$db findMaster fakeram_256x64] getWidth] / 1000.0}]
@@ -37,10 +41,10 @@ set halo 2.0
 set channel_halo 3.0
 set channel 6.0
 set strip 10.0
-set band_south 16.2
+set band_south 21.6
 set tile_bottom [expr {$margin + $band_south}]
 set tile_top [expr {$tile_bottom + 168.0}]
-set core_top [expr {$margin + 802 * 0.27}]
+set core_top [expr {$margin + 822 * 0.27}]
 
 set pattern_x [expr {$margin + 12.0 + $halo}]
 set tile_x {}
