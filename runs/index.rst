@@ -279,10 +279,50 @@ so no hold figure is given before that.
      - 4 (routing)
      - 
      - 7bbb861
+   * - full-3 (tile)
+     - ``mac_tile``
+     - sign-off PASS from a clean checkout
+     - +26.8 (sign-off)
+     - 0
+     - +6.9 (FF)
+     - 
+     - 0
+     - 3,601 um²
+     - 02be8f8
+   * - full-3 (top, first start)
+     - ``ramona_mac``
+     - clock tree; mean arrival 595.1 ps, skew 116.2 ps at SS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0bcedcc
+   * - full-3 (top, second start)
+     - ``ramona_mac``
+     - global route, not converged after 38 extra iterations
+     - +3.6 (after the tree)
+     - 0
+     - +4.2 (SS)
+     - 1,490 after three iterations
+     - 
+     - 
+     - 8c8f89c
+   * - top-place-10
+     - ``ramona_mac``
+     - placement and a three-iteration global route, south band 21.6 um
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - c7959b6
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
 the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7,
 top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
 top-place-8 and top-cts-4), full-1.rst (the first clean ``make signoff``: tile-route-2,
 top-place-9, top-cts-5 and top-route-3), top-groute-3.rst (runs top-route-4
-and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst and function-1.rst beside this table.
+and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10) and function-1.rst beside this table.

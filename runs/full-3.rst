@@ -1,0 +1,57 @@
+full-3: a clean make signoff, with the top restarted twice
+==========================================================
+
+``make -j3 signoff NUM_CORES=12`` was started on a clean clone of 02be8f8
+with an empty build folder. It built the tile to GDS and its routed views,
+and the tile's sign-off run passed again::
+
+    SIGNOFF PASS mac_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    figures: setup_slack_ns=0.026813 hold_slack_ns=0.006875 power_mw=7.7096 wire_length_um=1.4412e+05
+
+While the tile was built, top-signoff-1 found the top's clock slew and IR
+misses, and the fixes for them (commit 0bcedcc) were in before the top's
+floorplan started. Make was stopped once the tile's views were written, the
+clone was brought to the new commit, and make was started again in the same
+folder. Its content stamps left the whole tile as it was, so the tile's
+figures above come from the first start.
+
+The top was then started three times.
+
+First attempt: slew limit in global placement
+---------------------------------------------
+
+With the design slew limit of 320 ps in the flow constraints (commit
+02be8f8), timing-driven global placement pulled seven of the test-vector
+flops of ``u_test`` east of x = 150 um, 250 um from the rest of their
+``broadcast_clk`` tree (global placement at fe9137e had none there). That
+tree became the slowest leaf, and balancing delayed everything to it::
+
+    core_clk balance: slowest leaf wire9269 at 647.1 ps
+    core_clk SS: 8218 sinks, arrival 514.9 to 631.1 ps, mean 595.1, skew 116.2, 456 port registers within 64.3 of the mean
+
+The limit now applies only once every cell is placed (commit 8c8f89c), and
+make was started again from the top's floorplan.
+
+Second attempt: the south band
+------------------------------
+
+The clock tree came out with its slowest leaf at 533.7 ps (target 518.7 ps),
+and the tree stage's own report, on placement parasitics, read::
+
+    core_clk SS: 8218 sinks, arrival 386.7 to 522.4 ps, mean 484.6, skew 135.7, 456 port registers within 36.7 of the mean
+    core_clk FF: 8218 sinks, arrival 229.8 to 327.8 ps, mean 291.9, skew 98.0, 456 port registers within 22.8 of the mean
+
+Five flops (three ``u_remap/tile_weight`` bits and two ``u_test/tv_act``
+bits) lay 50 to 100 ps before the rest on those estimates. That was not
+followed further, because the global route did not converge: it was in its
+38th extra iteration after 40 minutes when make was stopped. A global route
+of three iterations on the placed top located the overflow (1,490) in the
+south band's corner west of the spine, on ``u_drain`` and ``u_packer`` nets,
+where the packer and the 258 result-stream registers under the spine meet
+the drain network. The same route on the placement of top-route-5 had 250,
+spread along the north band.
+
+The south band was widened by 20 rows to 21.6 um (run top-place-10: the
+floorplan through placement, then the same three-iteration route, read no
+overflow), the outline became 431.12 × 224.1 um, and make was started again
+from the top's floorplan (commit c7959b6).
