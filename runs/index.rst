@@ -304,7 +304,7 @@ so no hold figure is given before that.
      - global route, not converged after 38 extra iterations
      - +3.6 (after the tree)
      - 0
-     - +4.2 (SS)
+     - +4.8 (FF)
      - 1,490 after three iterations
      - 
      - 

@@ -14,26 +14,28 @@ slave on its own clock.
 ![Top level after detailed route, run top-route-5: eight tiles, the spine of SRAMs, the bands and the west zone; M4 in grey, M6 in red, M7 in green](doc/images/ramona_mac_routed.png)
 
 The design is **not signed off**. The tile `mac_tile` passes the full
-sign-off run on its routed layout (SIGNOFF PASS, runs tile-signoff-1 and
-full-1). The top level has been routed once (top-route-5), with four M4
-spacing violations left where the spine's SRAMs stood edge to edge. Its
-ECO stage, final database, GDS and sign-off run, and a complete `make
-signoff` from a clean checkout, have not finished yet (see Status).
+sign-off run on its routed layout (SIGNOFF PASS in tile-signoff-1, and in
+full-1 and full-3 from a clean checkout). The top level has had one sign-off
+run on a routed layout (top-signoff-1, on top-route-5 before its ECO stage):
+16 checks passed, and structure, crossings, slack, clock slew, IR drop and
+routing failed. The configuration, clock tree, power grid and floorplan have
+been changed for those misses, and the top's rebuild in full-3 had not
+reached its sign-off run when this was written (see Status).
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +25.3 ps (routed, extracted); top -20.7 ps routed and extracted on the tile's views, -539.2 ps in flat timing across both levels (`tv_act` into the tiles) | tile: full-1 at 78a6a00; top: top-route-5 at fe9137e |
-| hold at FF | >= 0 | tile +6.9 ps; top -8.1 ps routed, before its ECO stage (flat: -8.1 ps functional, -2.3 ps in shift) | full-1; top-route-5 |
+| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +26.8 ps (sign-off run); top -20.7 ps in its sign-off run on top-route-5's layout before the ECO stage (11 endpoints), -539.2 ps in flat timing across both levels on that layout (`tv_act` into the tiles) | tile: full-3 at 02be8f8; top: top-signoff-1, top-route-5 |
+| hold at FF | >= 0 | tile +6.9 ps; top -8.1 ps in its sign-off run before the ECO stage (flat: -8.1 ps functional, -2.3 ps in shift) | full-3; top-signoff-1, top-route-5 |
 | sustained throughput, test slots included | >= 56 MACs per cycle | 56.000 | bench `workload`, 55330bc |
 | results with four test slots against none | same words, same cycles | equal over 2,275 words | bench `workload`, 55330bc |
 | back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 55330bc |
 | activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 55330bc |
-| clock insertion delay from the `core_clk` pin | <= 595 ps | 540.7 ps at SS over all sinks of both levels (routed top before its ECO stage, extracted, `scripts/clock_insertion.tcl`) | top-route-5 |
-| clock skew over all sinks | <= 100 ps | 76.4 ps at SS and 64.5 ps at FF over all sinks of both levels (same run) | top-route-5 |
-| port registers from their level's mean arrival | <= 30 ps | tile 10.4 ps; top 18.2 ps at SS and 18.7 ps at FF on the full global route | full-1; top-route-5 |
-| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top not measured yet | tile-signoff-1 |
+| clock insertion delay from the `core_clk` pin | <= 595 ps | 540.7 ps at SS over all sinks of both levels on top-route-5's layout (`scripts/clock_insertion.tcl`); full-3's new tree reads top flops up to 593.7 ps on its global route | top-route-5; full-3 |
+| clock skew over all sinks | <= 100 ps | 76.4 ps at SS and 64.5 ps at FF over all sinks of both levels (top-route-5); 91.3 ps over the top's flops on full-3's global route | top-route-5; full-3 |
+| port registers from their level's mean arrival | <= 30 ps | tile 10.4 ps; top 15.4 ps at SS and 14.3 ps at FF on full-3's global route | full-1; full-3 |
+| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top 5.17% (VDD) and 5.28% (VSS) in top-signoff-1, 3.49% on VDD for the grid now in the flow (OpenROAD's analysis of the same layout, an estimate) | tile-signoff-1; top-signoff-1 |
 | SLVT share of cells | <= 35% | 0.49% of 239,900 cells (routed top, eight routed tiles), `scripts/slvt_share.py` | top-route-5, full-1 |
 | tile starting utilization | 57% | 56.9% after the scan swap, 64.2% routed | tile-route-1 |
 | tile cells (estimate 26,000) | size limit 52,000 x 1.5 | 22,353 after synthesis | tile-signoff-1 |
@@ -71,7 +73,8 @@ The full build and sign-off, which takes hours:
 
 It builds both levels to GDS, runs `signoff run --record` on the tile as
 soon as the tile is built (beside the top's flow, with `-j`) and on the top
-once it is built, and then the project's own checks (`scripts/signoff.sh`):
+once it is built, with the project's own checks (`scripts/signoff.sh`) beside
+that run:
 the scan shift simulation of every chain at both levels, the four-state reset
 simulation, flat timing across the hierarchy in `sta` for each mode and
 corner, clock insertion delay and skew over every sink of both levels, and
@@ -112,34 +115,36 @@ specification), a testbench of sixteen
 runs that all pass, coverage and mutants, constraints for both modes at both
 levels, the floorplan check, the four-state reset simulation, and the tile
 from synthesis to GDS and hand-off views with SIGNOFF PASS (tile-signoff-1,
-and again in full-1 from a clean checkout), its scan shift simulation
+and again in full-1 and full-3 from a clean checkout), its scan shift simulation
 included.
 
 Open, in the order they will be taken up:
 
-- The top's route with one row between the stacked SRAMs (commit 5d1d19d),
-  which should clear the four M4 spacing violations of top-route-5, then its
-  ECO stage, final database, GDS and first full `signoff run`. The ECO stage
-  of top-route-5 was still routing when this was written.
-- Setup into the tiles in flat timing. One driver in `u_test` sends each
-  `tv_act` bit to all eight tiles on one wire, and flat timing across both
-  levels reads -539.2 ps at SS there (into `u_tile7`), where the top's own
-  timing on the tile's views reads -20.7 ps for the whole design. The edge
-  reaches the tile pins with 1,642 ps of slew, which the view's setup time
-  does not follow and no slew limit catches, so the top's repair did not
-  buffer that net (top-route-5). A slew limit on the tile pins in the top's
-  flow constraints is the next change.
+- The top through its whole flow and sign-off with the changes that
+  top-signoff-1 and full-3 called for: wide clock leaves split, M8 and M9
+  straps 2 um wide at half the pitch, the design slew limit applied after
+  global placement, and the south band widened to 21.6 um. full-3's third
+  start of the top (commit c7959b6) routed globally in 5 extra iterations
+  (1 min 55 s, 626,876 um) and was in its repair and detailed route when this
+  was written.
+- Static IR drop at the top. top-signoff-1 read 5.2% against 2.5%. The grid
+  now in the flow read 3.5% on the same layout in OpenROAD's analysis, and
+  grids with M7 at 5.4 um and M5 and M6 at 2.7 um pitch over the whole die
+  read 2.8% and 1.8%. The last one routed globally without overflow on
+  top-route-5's placement (614,788 um against 606,946), but its detailed
+  route and timing have not been tried.
+- Clock insertion at the top. On full-3's global route the latest top flop
+  is clocked at 593.7 ps at SS against the 595 ps limit. The slowest leaf is
+  one of the copies that the wide-leaf split puts at the far group of flops,
+  and the balancing delays the rest of the tree to it.
+- Setup into the tiles in flat timing (-539.2 ps on `tv_act` in top-route-5).
+  The repair now has a slew limit that reaches the tile pins, which should
+  buffer that net. Not yet measured on a routed top.
 - Hold at FF: -8.1 ps on the routed top before its ECO stage, and -2.3 ps in
-  shift in flat timing.
-- The project's own checks on the top's final netlist. On the routed top
-  (before its ECO stage) clock insertion (540.7 ps) and skew (76.4 ps) over
-  all sinks of both levels and the SLVT share pass, and flat timing fails as
-  above. The top's scan shift simulation has run only after the clock tree
-  (20 chains, 36,674 flops, top-cts-3).
-- One complete `make signoff` from a clean checkout. full-1 (78a6a00) took
-  the tile through sign-off (PASS) and was stopped in the top's detailed
-  route; full-2 (c081fc4, its top restarted at fe9137e with the wider band)
-  was stopped in the top's detailed route so that top-route-5 had the
-  machine. With the wider band the top's global route takes minutes instead
-  of 1.5 hours and its detailed route 74 minutes, so from the stage times
-  seen so far a whole run should take about 6 hours.
+  shift in flat timing (top-route-5).
+- DRC at the top has not been run to the end. A trial at two cores covered
+  40 of 194 windows in 52 minutes (top-signoff-1).
+- One complete `make signoff` from a clean checkout. full-1 and full-2
+  signed off the tile and were stopped in the top's detailed route. full-3
+  signed off the tile again, and its top was restarted twice (see
+  `runs/full-3.rst`).
