@@ -55,3 +55,28 @@ The south band was widened by 20 rows to 21.6 um (run top-place-10: the
 floorplan through placement, then the same three-iteration route, read no
 overflow), the outline became 431.12 × 224.1 um, and make was started again
 from the top's floorplan (commit c7959b6).
+
+Third attempt
+-------------
+
+The clock tree split 89 wide leaves and moved 198 leaf buffers. Its slowest
+leaf was one of the split copies, and balancing took the tree to it::
+
+    core_clk balance: slowest leaf clknet_split_3_buffer at 547.3 ps
+    core_clk balance: target 532.3 ps, step 16.0 ps, 1190 delay buffers added and 0 removed on 709 branches
+
+The global route converged after 5 extra iterations (1 min 55 s, 626,876
+um), and on it the top's flops read::
+
+    core_clk SS: 8218 sinks, arrival 502.4 to 593.7 ps, mean 534.9, skew 91.3, 456 port registers within 15.4 of the mean
+    core_clk FF: 8218 sinks, arrival 297.7 to 355.5 ps, mean 325.0, skew 57.9, 456 port registers within 14.3 of the mean
+
+The repair kept 40 ps of setup margin (WNS +40.2 ps at SS on the global
+route) and left one hold endpoint. After the incremental route the top read
+-2.1 ps of setup at SS and -11.7 ps of hold at FF, which the ECO stage is to
+repair.
+
+Feeding each split copy from the nearest net up its own tree, rather than
+from the leaf's own input, was tried on the same placement. The slowest leaf
+then became a drain chain leaf at 596.1 ps, because the copies loaded the
+upper nets of the drain trees, so that change was not taken.
