@@ -80,3 +80,40 @@ Feeding each split copy from the nearest net up its own tree, rather than
 from the leaf's own input, was tried on the same placement. The slowest leaf
 then became a drain chain leaf at 596.1 ps, because the copies loaded the
 upper nets of the drain trees, so that change was not taken.
+
+Detailed route and extraction
+-----------------------------
+
+The detailed route ended clean in 53 minutes, against four violations left
+after 64 passes in top-route-5. The row between the stacked SRAMs removed
+the M4 spacing violations at their pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - top-route-5
+     - full-3
+   * - 0
+     - 10,822 violations, 21.5 min
+     - 6,038 violations, 19.4 min
+   * - 1
+     - 1,225 violations, about 18 min
+     - 897 violations, 21.2 min
+   * - end
+     - 4 violations after 64 passes, 74 min
+     - 0 violations, 53 min, 552,576 um
+
+The ECO stage extracted the routed top in a session of its own::
+
+    SS: setup WNS -29.8 ps, TNS -56.3 ps; hold WNS -4.9 ps, TNS -6.1 ps
+    TT: setup WNS 154.4 ps, TNS 0.0 ps; hold WNS -7.0 ps, TNS -18.9 ps
+    FF: setup WNS 207.2 ps, TNS 0.0 ps; hold WNS -15.3 ps, TNS -126.6 ps
+
+Its hold repair (3 ps margin) found 56 endpoints and brought them to +3.0
+ps with 14 cells::
+
+    ECO: 0 delay cells in front of endpoints left by repair_timing
+    ECO: 47 cells new, moved or resized, 94 nets to reroute
+
+The ECO stage repairs hold only, so the setup miss at SS stays.

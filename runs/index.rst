@@ -309,6 +309,16 @@ so no hold figure is given before that.
      - 
      - 
      - 8c8f89c
+   * - full-3 (top, third start)
+     - ``ramona_mac``
+     - detailed route, extracted
+     - -29.8 (extracted)
+     - -56.3
+     - -15.3 (FF, before the ECO stage)
+     - 0 after 5 extra iterations
+     - 0
+     - 
+     - c7959b6
    * - top-place-10
      - ``ramona_mac``
      - placement and a three-iteration global route, south band 21.6 um

@@ -125,8 +125,10 @@ Open, in the order they will be taken up:
   straps 2 um wide at half the pitch, the design slew limit applied after
   global placement, and the south band widened to 21.6 um. full-3's third
   start of the top (commit c7959b6) routed globally in 5 extra iterations
-  (1 min 55 s, 626,876 um) and was in its repair and detailed route when this
-  was written.
+  (1 min 55 s, 626,876 um) and in detail with no violation (53 min). Its
+  extracted timing read -29.8 ps of setup at SS and -15.3 ps of hold at FF
+  before the ECO stage, whose hold repair was routing when this was
+  written. Setup at SS has no repair after the route yet.
 - Static IR drop at the top. top-signoff-1 read 5.2% against 2.5%. The grid
   now in the flow read 3.5% on the same layout in OpenROAD's analysis, and
   grids with M7 at 5.4 um and M5 and M6 at 2.7 um pitch over the whole die
