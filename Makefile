@@ -95,13 +95,14 @@ build/%/final.def build/%/final.v build/%/final.spef: build/%/final.odb ;
 # The top takes the tile's GDS, and the fakeram macros stay abstract.
 STREAM = klayout -zz -rd def_file=$(1)/final.def -rd out_file=$(1)/final.gds -rd design=$(2) $(3) -r flow/scripts/stream_gds.py \
 	> $(1)/logs/gds.log 2>&1 || { tail -30 $(1)/logs/gds.log; rm -f $(1)/final.gds; exit 1; }
-RAM_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+# The list is a variable, since a comma in call's arguments would split them.
+TOP_MACRO_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef,build/mac_tile/views_final/mac_tile.lef
 
 build/mac_tile/final.gds: build/mac_tile/final.odb flow/scripts/stream_gds.py
 	$(call STREAM,build/mac_tile,mac_tile)
 
 build/ramona_mac/final.gds: build/ramona_mac/final.odb build/mac_tile/final.gds flow/scripts/stream_gds.py
-	$(call STREAM,build/ramona_mac,ramona_mac,-rd macro_lefs=$(RAM_LEFS),build/mac_tile/views_final/mac_tile.lef -rd macro_gds=build/mac_tile/final.gds)
+	$(call STREAM,build/ramona_mac,ramona_mac,-rd macro_lefs=$(TOP_MACRO_LEFS) -rd macro_gds=build/mac_tile/final.gds)
 
 # Routed tile views for the top
 # One corner a session: with several loaded, every view would get the slow
