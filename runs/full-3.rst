@@ -117,3 +117,20 @@ ps with 14 cells::
     ECO: 47 cells new, moved or resized, 94 nets to reroute
 
 The ECO stage repairs hold only, so the setup miss at SS stays.
+
+ECO stage and final database
+----------------------------
+
+The ECO stage's detailed route ended clean after three passes (67, 2 and 0
+violations, 34 minutes). The final stage then read, on the layout it
+extracted::
+
+    SS: setup WNS -29.8 ps, TNS -56.3 ps; hold WNS 13.9 ps, TNS 0.0 ps
+    TT: setup WNS 154.4 ps, TNS 0.0 ps; hold WNS 6.9 ps, TNS 0.0 ps
+    FF: setup WNS 207.2 ps, TNS 0.0 ps; hold WNS 1.6 ps, TNS 0.0 ps
+
+with 60,823 um² of cells at 64% of the top's own core. The first GDS stream
+of the top stopped on an empty ``mac_tile`` cell: a comma inside the
+Makefile's ``call`` had cut the tile's LEF and GDS off the stream's arguments
+(fixed in commit 10fbf4b). Make was started once more in the same folder,
+rebuilt only the GDS, and went on to the sign-off run.
