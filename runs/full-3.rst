@@ -134,3 +134,61 @@ of the top stopped on an empty ``mac_tile`` cell: a comma inside the
 Makefile's ``call`` had cut the tile's LEF and GDS off the stream's arguments
 (fixed in commit 10fbf4b). Make was started once more in the same folder,
 rebuilt only the GDS, and went on to the sign-off run.
+
+The top's sign-off run
+----------------------
+
+``signoff run signoff/ramona_mac.toml -j 14 --record`` ran on the final
+database and GDS, with the project's own checks beside it. Of the checks
+that had finished when this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure or first miss
+   * - lock, size, design, structure, bench, equiv, crossings, coverage, gatesim, parasitics, placement, corners, power, grid, mutants, rtl, exceptions, clocks, constrained, sdc, lvs, macros, routing
+     - pass
+     - clocks 16 of 16 (the TT clock slew of top-signoff-1 is gone), routing 6 of 6
+   * - slack
+     - fail
+     - setup -29.8 ps at SS on 2 endpoints (``u_remap/preload_ctx[0]`` to ``u_remap/tile_preload[87]``); hold passes
+   * - electrical
+     - fail
+     - slew 431.1 ps against 320 ps on 3 pins (``u_remap/_1772_/A1``, ``u_remap/_1489_/B``, ``u_preload/_6405_/Y``)
+   * - ir
+     - fail
+     - VDD 3.41% at ``u_feeder/u_act0`` (5.17% in top-signoff-1); VSS 14.5%, 102 mV, on the first row above the tiles
+
+The VSS miss is new and local: 1,305 of 826,009 terminals lie over 2.5%,
+nearly all in the one row at y = 192.78 um between x = 140 and 410 um, just
+above the tiles. That rail behaves as if it were fed from its ends only. The
+grid there has not been examined yet.
+
+The project's own checks on the final netlists and parasitics of both
+levels, run by hand beside the sign-off run (the sign-off script's own runs
+of them were still queued behind the top's scan simulation):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock insertion SS
+     - FAIL, insertion 621.3 ps (limit 595), skew 119.1 ps (limit 100), latest sinks ``u_preload/gen_ctx[6].gen_column[0]``
+   * - clock insertion FF
+     - PASS, 369.1 ps, skew 81.7 ps
+   * - flat timing func SS
+     - FAIL, setup -29.8 ps (the top's own miss; the ``tv_act`` miss of -539.2 ps is gone)
+   * - flat timing func FF
+     - FAIL, hold -3.4 ps on tile drain outputs into ``u_drain``
+   * - SLVT share
+     - PASS, 0.52% of 241,096 cells
+   * - scan shift, tile
+     - PASS, 2 chains, 3,515 flops, and the run with an open SI fails as it must
+
+The top's balance target came from its slowest leaf on the global route
+(532.3 ps), and the extracted top flops at the end of that leaf's subtree
+lie 28 ps later than on the global route. The insertion limit needs the
+slowest leaf brought in, not more delay on the rest.
