@@ -15,28 +15,29 @@ slave on its own clock.
 
 The design is **not signed off**. The tile `mac_tile` passes the full
 sign-off run on its routed layout (SIGNOFF PASS in tile-signoff-1, and in
-full-1 and full-3 from a clean checkout). The top level has had one sign-off
-run on a routed layout (top-signoff-1, on top-route-5 before its ECO stage):
-16 checks passed, and structure, crossings, slack, clock slew, IR drop and
-routing failed. The configuration, clock tree, power grid and floorplan have
-been changed for those misses, and the top's rebuild in full-3 had not
-reached its sign-off run when this was written (see Status).
+full-1 and full-3 from a clean checkout). The top level was built to GDS from
+a clean checkout in full-3, routed without a violation, and its sign-off run
+passes clocks, routing, LVS, crossings, equivalence, gate-level simulation
+and most other checks. It misses setup by 29.8 ps at SS, the slew limit on
+three pins and the IR limit, and the project's own checks miss the clock
+insertion limit at SS (621.3 ps) and hold in flat timing (see Status and
+`signoff/pending`).
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +26.8 ps (sign-off run); top -20.7 ps in its sign-off run on top-route-5's layout before the ECO stage (11 endpoints), -539.2 ps in flat timing across both levels on that layout (`tv_act` into the tiles) | tile: full-3 at 02be8f8; top: top-signoff-1, top-route-5 |
-| hold at FF | >= 0 | tile +6.9 ps; top -8.1 ps in its sign-off run before the ECO stage (flat: -8.1 ps functional, -2.3 ps in shift) | full-3; top-signoff-1, top-route-5 |
+| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +26.8 ps; top -29.8 ps on 2 endpoints in its sign-off run, and the same in flat timing across both levels | full-3 (tile at 02be8f8, top at 10fbf4b) |
+| hold at FF | >= 0 | tile +6.9 ps; top passes in its sign-off run; flat timing across both levels -3.4 ps (tile drain outputs into `u_drain`) | full-3 |
 | sustained throughput, test slots included | >= 56 MACs per cycle | 56.000 | bench `workload`, 55330bc |
 | results with four test slots against none | same words, same cycles | equal over 2,275 words | bench `workload`, 55330bc |
 | back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 55330bc |
 | activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 55330bc |
-| clock insertion delay from the `core_clk` pin | <= 595 ps | 540.7 ps at SS over all sinks of both levels on top-route-5's layout (`scripts/clock_insertion.tcl`); full-3's new tree reads top flops up to 593.7 ps on its global route | top-route-5; full-3 |
-| clock skew over all sinks | <= 100 ps | 76.4 ps at SS and 64.5 ps at FF over all sinks of both levels (top-route-5); 91.3 ps over the top's flops on full-3's global route | top-route-5; full-3 |
-| port registers from their level's mean arrival | <= 30 ps | tile 10.4 ps; top 15.4 ps at SS and 14.3 ps at FF on full-3's global route | full-1; full-3 |
-| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top 5.17% (VDD) and 5.28% (VSS) in top-signoff-1, 3.49% on VDD for the grid now in the flow (OpenROAD's analysis of the same layout, an estimate) | tile-signoff-1; top-signoff-1 |
-| SLVT share of cells | <= 35% | 0.49% of 239,900 cells (routed top, eight routed tiles), `scripts/slvt_share.py` | top-route-5, full-1 |
+| clock insertion delay from the `core_clk` pin | <= 595 ps | 621.3 ps at SS and 369.1 ps at FF over all sinks of both levels (`scripts/clock_insertion.tcl`), a miss | full-3 |
+| clock skew over all sinks | <= 100 ps | 119.1 ps at SS (a miss) and 81.7 ps at FF over all sinks of both levels | full-3 |
+| port registers from their level's mean arrival | <= 30 ps | tile 10.4 ps; top within the sign-off clocks check (16 of 16), 15.4 ps at SS on its global route | full-1; full-3 |
+| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top 3.41% on VDD (spine SRAMs) and 14.5% on VSS (one row above the tiles), misses | tile-signoff-1; full-3 |
+| SLVT share of cells | <= 35% | 0.52% of 241,096 cells (final top, eight final tiles), `scripts/slvt_share.py` | full-3 |
 | tile starting utilization | 57% | 56.9% after the scan swap, 64.2% routed | tile-route-1 |
 | tile cells (estimate 26,000) | size limit 52,000 x 1.5 | 22,353 after synthesis | tile-signoff-1 |
 | top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,642 after synthesis | top-place-5 |
@@ -120,33 +121,27 @@ included.
 
 Open, in the order they will be taken up:
 
-- The top through its whole flow and sign-off with the changes that
-  top-signoff-1 and full-3 called for: wide clock leaves split, M8 and M9
-  straps 2 um wide at half the pitch, the design slew limit applied after
-  global placement, and the south band widened to 21.6 um. full-3's third
-  start of the top (commit c7959b6) routed globally in 5 extra iterations
-  (1 min 55 s, 626,876 um) and in detail with no violation (53 min). Its
-  extracted timing read -29.8 ps of setup at SS and -15.3 ps of hold at FF
-  before the ECO stage, whose hold repair was routing when this was
-  written. Setup at SS has no repair after the route yet.
-- Static IR drop at the top. top-signoff-1 read 5.2% against 2.5%. The grid
-  now in the flow read 3.5% on the same layout in OpenROAD's analysis, and
-  grids with M7 at 5.4 um and M5 and M6 at 2.7 um pitch over the whole die
-  read 2.8% and 1.8%. The last one routed globally without overflow on
-  top-route-5's placement (614,788 um against 606,946), but its detailed
-  route and timing have not been tried.
-- Clock insertion at the top. On full-3's global route the latest top flop
-  is clocked at 593.7 ps at SS against the 595 ps limit. The slowest leaf is
-  one of the copies that the wide-leaf split puts at the far group of flops,
-  and the balancing delays the rest of the tree to it.
-- Setup into the tiles in flat timing (-539.2 ps on `tv_act` in top-route-5).
-  The repair now has a slew limit that reaches the tile pins, which should
-  buffer that net. Not yet measured on a routed top.
-- Hold at FF: -8.1 ps on the routed top before its ECO stage, and -2.3 ps in
-  shift in flat timing (top-route-5).
-- DRC at the top has not been run to the end. A trial at two cores covered
-  40 of 194 windows in 52 minutes (top-signoff-1).
-- One complete `make signoff` from a clean checkout. full-1 and full-2
-  signed off the tile and were stopped in the top's detailed route. full-3
-  signed off the tile again, and its top was restarted twice (see
+- Clock insertion at the top: 621.3 ps at SS over all sinks against 595, and
+  119.1 ps of skew (full-3). The balancing delays every branch to the
+  slowest leaf (532.3 ps on the global route, one of the copies that the
+  wide-leaf split makes), and that leaf's flops came out later still once
+  extracted. The slowest leaves have to be brought in before the target is
+  set.
+- Static IR drop at the top: 3.41% on VDD at the spine's SRAMs and 14.5% on
+  VSS along one row just above the tiles, whose rail is fed only from its
+  ends (full-3). Grids with M7 at 5.4 um and M5 and M6 at 2.7 um pitch read
+  2.8% and 1.8% on top-route-5's layout in OpenROAD's analysis; the last one
+  routed globally without overflow, but its detailed route is untried.
+- Setup at SS: -29.8 ps on 2 endpoints in `u_remap` (full-3). The flow has
+  no setup repair after the detailed route.
+- Slew: 3 pins at 431 ps against 320 ps in `u_remap` and `u_preload`, which
+  the repair at global route left (full-3).
+- Hold in flat timing: -3.4 ps at FF on tile drain outputs into `u_drain`,
+  where the top's own timing on the tile's view passes (full-3).
+- The top's DRC, its scan shift simulation, the four-state, flat timing in
+  shift mode and the rejects runs of the own checks were still running in
+  full-3's sign-off script when this was written.
+- One complete `make signoff` that ends with SIGNOFF PASS at both levels.
+  full-3 built both levels to GDS from a clean checkout and ran the top's
+  sign-off, with the top restarted three times on the way (see
   `runs/full-3.rst`).
