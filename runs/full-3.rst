@@ -139,8 +139,11 @@ The top's sign-off run
 ----------------------
 
 ``signoff run signoff/ramona_mac.toml -j 14 --record`` ran on the final
-database and GDS, with the project's own checks beside it. Of the checks
-that had finished when this record was written:
+database and GDS in 51 minutes, most of it in DRC, with the project's own
+checks beside it::
+
+    SIGNOFF FAIL ramona_mac (not signed off): 26 passed; failed: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: setup_slack_ns=-0.029838 hold_slack_ns=0.000534 power_mw=139.95 wire_length_um=5.5262e+05 die_area_um2=96614 cell_area_um2=6415.4
 
 .. list-table::
    :header-rows: 1
@@ -148,12 +151,12 @@ that had finished when this record was written:
    * - check
      - result
      - figure or first miss
-   * - lock, size, design, structure, bench, equiv, crossings, coverage, gatesim, parasitics, placement, corners, power, grid, mutants, rtl, exceptions, clocks, constrained, sdc, lvs, macros, routing
+   * - lock, size, design, structure, bench, equiv, crossings, coverage, gatesim, parasitics, placement, corners, power, grid, mutants, rtl, exceptions, clocks, constrained, sdc, lvs, macros, routing, drc, levels, goals
      - pass
-     - clocks 16 of 16 (the TT clock slew of top-signoff-1 is gone), routing 6 of 6
+     - clocks 16 of 16 (the TT clock slew of top-signoff-1 is gone), routing 6 of 6, DRC 3 of 3 (3,033 s)
    * - slack
      - fail
-     - setup -29.8 ps at SS on 2 endpoints (``u_remap/preload_ctx[0]`` to ``u_remap/tile_preload[87]``); hold passes
+     - setup -29.8 ps at SS on 2 endpoints (``u_remap/preload_ctx[0]`` to ``u_remap/tile_preload[87]``); hold passes by 0.5 ps
    * - electrical
      - fail
      - slew 431.1 ps against 320 ps on 3 pins (``u_remap/_1772_/A1``, ``u_remap/_1489_/B``, ``u_preload/_6405_/Y``)
@@ -167,8 +170,10 @@ above the tiles. That rail behaves as if it were fed from its ends only. The
 grid there has not been examined yet.
 
 The project's own checks on the final netlists and parasitics of both
-levels, run by hand beside the sign-off run (the sign-off script's own runs
-of them were still queued behind the top's scan simulation):
+levels. The scan simulations are the sign-off script's; timing, insertion
+and SLVT share were run by hand with the same scripts beside the sign-off
+run, because the script's own runs of them were still queued behind the
+scan simulations:
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +190,12 @@ of them were still queued behind the top's scan simulation):
      - FAIL, hold -3.4 ps on tile drain outputs into ``u_drain``
    * - SLVT share
      - PASS, 0.52% of 241,096 cells
+   * - flat timing func TT, shift SS, shift FF
+     - PASS (setup 151.1, 394.1 and 638.9 ps; hold 6.9, 25.6 and 2.8 ps)
    * - scan shift, tile
      - PASS, 2 chains, 3,515 flops, and the run with an open SI fails as it must
+   * - scan shift, top and tiles
+     - PASS, 20 chains, 36,674 flops
 
 The top's balance target came from its slowest leaf on the global route
 (532.3 ps), and the extracted top flops at the end of that leaf's subtree

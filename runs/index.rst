@@ -319,6 +319,16 @@ so no hold figure is given before that.
      - 0
      - 
      - c7959b6
+   * - full-3 (top, sign-off)
+     - ``ramona_mac``
+     - sign-off run: 26 passed, failed ir, slack, electrical
+     - -29.8 (sign-off)
+     - -56.3
+     - +0.5 (sign-off)
+     - 0 after 5 extra iterations
+     - 0 (routing and DRC pass)
+     - 6,415 um² top cells
+     - 10fbf4b
    * - top-place-10
      - ``ramona_mac``
      - placement and a three-iteration global route, south band 21.6 um

@@ -17,8 +17,8 @@ The design is **not signed off**. The tile `mac_tile` passes the full
 sign-off run on its routed layout (SIGNOFF PASS in tile-signoff-1, and in
 full-1 and full-3 from a clean checkout). The top level was built to GDS from
 a clean checkout in full-3, routed without a violation, and its sign-off run
-passes clocks, routing, LVS, crossings, equivalence, gate-level simulation
-and most other checks. It misses setup by 29.8 ps at SS, the slew limit on
+passes 26 checks, DRC, LVS, routing, clocks, crossings, equivalence and
+gate-level simulation among them. It misses setup by 29.8 ps at SS, the slew limit on
 three pins and the IR limit, and the project's own checks miss the clock
 insertion limit at SS (621.3 ps) and hold in flat timing (see Status and
 `signoff/pending`).
@@ -138,9 +138,10 @@ Open, in the order they will be taken up:
   the repair at global route left (full-3).
 - Hold in flat timing: -3.4 ps at FF on tile drain outputs into `u_drain`,
   where the top's own timing on the tile's view passes (full-3).
-- The top's DRC, its scan shift simulation, the four-state, flat timing in
-  shift mode and the rejects runs of the own checks were still running in
-  full-3's sign-off script when this was written.
+- The four-state simulation, the floorplan check and the rejects runs of
+  the timing, insertion and SLVT checks were still queued in full-3's
+  sign-off script when this was written. The top's scan shift simulation
+  passed there (20 chains, 36,674 flops).
 - One complete `make signoff` that ends with SIGNOFF PASS at both levels.
   full-3 built both levels to GDS from a clean checkout and ran the top's
   sign-off, with the top restarted three times on the way (see
