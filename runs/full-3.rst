@@ -195,7 +195,17 @@ scan simulations:
    * - scan shift, tile
      - PASS, 2 chains, 3,515 flops, and the run with an open SI fails as it must
    * - scan shift, top and tiles
-     - PASS, 20 chains, 36,674 flops
+     - PASS, 20 chains, 36,674 flops (46 minutes)
+   * - floorplan check, tile and top
+     - PASS on full-3's placed databases
+   * - four-state reset simulation
+     - PASS, no control output unknown in 200 cycles after reset
+
+The sign-off script had finished the scan simulations and their rejects
+runs for the tile when this record was written, and was running the top's
+rejects run. Its rejects runs of flat timing, insertion, SLVT share and the
+floorplan check had not run in full-3. The four-state and floorplan rejects
+run in CI on every landing.
 
 The top's balance target came from its slowest leaf on the global route
 (532.3 ps), and the extracted top flops at the end of that leaf's subtree
