@@ -16,25 +16,64 @@ tile_run() {
 step tile tile_run
 
 # The top's run takes about an hour, most of it in DRC, and the own checks
-# read only the final netlists and parasitics, so they run beside it.
+# read only the final netlists and parasitics, so they run beside it. The
+# top's scan simulations take about 45 minutes each in Icarus, so the own
+# checks run in three queues at once; each step's exit code is kept in
+# $log_dir/NAME.rc and judged in order once every queue has ended.
 signoff run signoff/ramona_mac.toml -j $cores --record > $log_dir/top_run.log 2>&1 &
 top_pid=$!
 
-# Own checks, each with a run that must fail
-step_pending scan_shift_tile make mac_tile-scan-sim
-step scan_shift_tile_rejects make mac_tile-scan-sim-rejects
-step_pending scan_shift_top make ramona_mac-scan-sim
-step scan_shift_top_rejects make ramona_mac-scan-sim-rejects
-step_pending four_state_reset bash scripts/four_state_reset.sh
-step_fails four_state_reset_rejects bash scripts/four_state_reset.sh +no_reset
-step_pending flat_timing make flat-timing
-step flat_timing_rejects make flat-timing-rejects
-step_pending clock_insertion make clock-insertion
-step clock_insertion_rejects make clock-insertion-rejects
-step_pending slvt_share make slvt-share
-step slvt_share_rejects make slvt-share-rejects
-step_pending floorplan make check-floorplan check-floorplan-top
-step floorplan_rejects make check-floorplan-rejects
+queued() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    "$@" > "$log_dir/$name.run.log" 2>&1
+    echo $? > "$log_dir/$name.rc"
+    echo $((SECONDS - start)) > "$log_dir/$name.seconds"
+}
+
+rm -f $log_dir/*.rc $log_dir/*.seconds $log_dir/*.run.log
+(
+    queued scan_shift_top make ramona_mac-scan-sim
+) &
+queue_pids=$!
+(
+    queued scan_shift_top_rejects make ramona_mac-scan-sim-rejects
+) &
+queue_pids="$queue_pids $!"
+(
+    queued scan_shift_tile make mac_tile-scan-sim
+    queued scan_shift_tile_rejects make mac_tile-scan-sim-rejects
+    queued four_state_reset bash scripts/four_state_reset.sh
+    queued four_state_reset_rejects bash -c '! bash scripts/four_state_reset.sh +no_reset'
+    queued flat_timing make flat-timing
+    queued flat_timing_rejects make flat-timing-rejects
+    queued clock_insertion make clock-insertion
+    queued clock_insertion_rejects make clock-insertion-rejects
+    queued slvt_share make slvt-share
+    queued slvt_share_rejects make slvt-share-rejects
+    queued floorplan make check-floorplan check-floorplan-top
+    queued floorplan_rejects make check-floorplan-rejects
+) &
+queue_pids="$queue_pids $!"
+wait $queue_pids
+
+# A queued step's result: its output, then its exit code and time. A step
+# that left no exit code failed.
+result() {
+    local name=$1
+    cat "$log_dir/$name.run.log" 2>/dev/null || echo "no output from $name"
+    echo "exit code $(cat "$log_dir/$name.rc" 2>/dev/null || echo 'none')" \
+        "after $(cat "$log_dir/$name.seconds" 2>/dev/null || echo '?') s"
+    test "$(cat "$log_dir/$name.rc" 2>/dev/null)" = 0
+}
+for name in scan_shift_tile scan_shift_top four_state_reset flat_timing clock_insertion slvt_share floorplan; do
+    step_pending $name result $name
+done
+for name in scan_shift_tile_rejects scan_shift_top_rejects four_state_reset_rejects flat_timing_rejects \
+        clock_insertion_rejects slvt_share_rejects floorplan_rejects; do
+    step $name result $name
+done
 
 # The top's run
 wait $top_pid
