@@ -35,7 +35,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
 # Each tile's supply pins are its M6 straps, which the M7 straps cross.
-define_pdn_grid -name tiles -macro -cells mac_tile -grid_over_boundary
+# The core grid stops at a tile's halo. With the placement halo of 2 um, the
+# first VSS rail above the tiles lay 76 nm past that edge, pdngen dropped its
+# vias to M5 (PDN-0195), and the rail was fed only from its ends: 14.5% of
+# static drop along it (full-3). A halo of 1.5 um above and below keeps
+# those vias.
+define_pdn_grid -name tiles -macro -cells mac_tile -grid_over_boundary -halo {3.0 1.5 3.0 1.5}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Spine and pattern macros
