@@ -339,10 +339,20 @@ so no hold figure is given before that.
      - 
      - 
      - c7959b6
+   * - ir-grid-1
+     - ``ramona_mac``
+     - static IR of rebuilt grids on full-3's placement: 1.79% VDD, 1.87% VSS with the new grid
+     - 
+     - 
+     - 
+     - 0 after 6 extra iterations
+     - 
+     - 
+     - 152d858
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
 the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7,
 top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
 top-place-8 and top-cts-4), full-1.rst (the first clean ``make signoff``: tile-route-2,
 top-place-9, top-cts-5 and top-route-3), top-groute-3.rst (runs top-route-4
-and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10) and function-1.rst beside this table.
+and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst and function-1.rst beside this table.

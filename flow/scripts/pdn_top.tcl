@@ -7,20 +7,24 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Core grid
-# The top's own rows get the tile's lower grid, M1 and M2 rails with M5 and
-# M6 straps. M7 straps take the M6 straps of the top and of the tiles up to
-# the M8 and M9 mesh, which spans the die under the bumps. M6 and M8 run the
-# same way, so pdngen finds no channel between them without M7. M8 and M9
-# carry no signals, so they take the widest strap the rules allow (2 um) at
-# half the pitch they had. On the routed top this cut the static drop from
-# 5.2% to 3.5% (top-signoff-1). The M9 pitch of 8.1 um puts two straps of
-# each supply under every 16 um bump pad, wherever the pad falls.
+# The top's own rows get M1 and M2 rails with M5 and M6 straps. M7 straps
+# take the M6 straps of the top and of the tiles up to the M8 and M9 mesh,
+# which spans the die under the bumps. M6 and M8 run the same way, so pdngen
+# finds no channel between them without M7. M8 and M9 carry no signals, so
+# they take the widest strap the rules allow (2 um). The M9 pitch of 8.1 um
+# puts two straps of each supply under every 16 um bump pad, wherever the
+# pad falls.
+# The spine's SRAMs draw their current through the M5 straps that cross
+# their M4 pins, and with M5 to M7 at the tile's pitches they dropped 3.4%
+# on VDD and 4.1% on VSS. M5 and M6 at half the tile's pitch and M7 at half
+# its old pitch brought that to 1.8% and 1.9% on full-3's placement, for 2%
+# more wire and no overflow in global route (run ir-grid-1). M7 is 2% used.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.6 -pitch 8.1 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
