@@ -228,7 +228,8 @@ at full rate with the following figures, and its results are estimates:
 Six of the seven macros sit in the central spine, a strip about 65 um wide
 that draws 36 mW. For that load the M8 and M9 straps are 2 um wide at a
 pitch of 10.8 um and 8.1 um over the whole block, so each 16 um pad has two
-M9 straps of its supply under it. The logic power
+M9 straps of its supply under it. Below them the top's M7 straps are at
+5.4 um and its M5 and M6 straps at 2.7 um. The logic power
 comes from the workload run of the testbench on the final netlist.
 
 Scan

@@ -633,7 +633,10 @@ the macros themselves about 6.4 W/mm². The M8 and M9 straps are therefore 2 um
 wide, the widest that M8 allows, at a pitch of 10.8 um on M8 and 8.1 um on M9
 over the whole block. The plan had halved the pitch over the macros alone,
 and the first sign-off run on the routed top read 5.2% of drop there
-(top-signoff-1). The pattern store adds 8 mW in the west zone, and
+(top-signoff-1). The macros' current enters through their M4 pins and the M5
+straps that cross them, so the top's M5 and M6 straps are at 2.7 um, half the
+tile's pitch, and its M7 straps at 5.4 um. On full-3's placement this brought
+the macros' drop from 3.4% to 1.8% (ir-grid-1). The pattern store adds 8 mW in the west zone, and
 the macros are counted at 44 mW in all. These SRAM figures are assumptions,
 and the IR results that use them are estimates.
 
