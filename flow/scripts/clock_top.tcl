@@ -129,6 +129,16 @@ foreach side {west east} first {0 4} {
     }
 }
 
+# A tile's clock pin loads its net with 16.6 fF, most of it the tile's own
+# wire to its root buffer. Two tiles shared a buffer in the band, and the
+# pair behind the longer net came out 25 ps later than the other six
+# (full-3). Each tile now has a buffer just above its pin, so that the
+# balancing below can delay every tile on its own.
+foreach iterm $tiles index {0 1 2 3 4 5 6 7} {
+    lassign [pin_xy $iterm] x y
+    clock_buffer core_clk_tile$index $branch_cell $x [expr {$y + 2.5}] [$iterm getNet] [list $iterm]
+}
+
 # West zone
 set west_zone_x [expr {$tile_left / 2}]
 set net $trunk
@@ -384,7 +394,10 @@ proc remove_clock_delay {inst stages} {
 }
 
 # A branch above the leaves takes as many stages as its latest sink allows.
-# A leaf takes what brings its mean nearest the target.
+# A leaf takes what brings its mean nearest the target. A branch whose sinks
+# are all late gives back whole stages, since its leaves cannot: in full-3 a
+# preload gate took eleven stages in the first pass, each slower than the
+# step, and its flops stayed 75 ps behind the rest after four passes.
 proc balance_clock {target step} {
     global block arrivals added
     set root [$block findInst core_clk_root_buffer]
@@ -424,17 +437,22 @@ proc balance_clock {target step} {
             if {[dict exists $added $parent]} { set shift [expr {$shift + [dict get $added $parent] * $step}] }
         }
         set times [dict get $branches $inst]
+        set earliest [expr {[tcl::mathfunc::min {*}$times] + $shift}]
         set latest [expr {[tcl::mathfunc::max {*}$times] + $shift}]
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $shift}]
         set stages [expr {int(floor(($target - $latest) / $step))}]
         if {[dict exists $leaves $inst]} {
             set stages [expr {min(round(($target - $mean) / $step), int(floor(($target + $step / 2 - $latest) / $step)))}]
+        } elseif {$earliest > $target + $step} {
+            set stages [expr {-int(floor(($earliest - $target) / $step))}]
+        } elseif {$stages < 0} {
+            set stages 0
         }
         if {$stages > 0} {
             delay_clock_branch $inst $stages
             dict set added $inst $stages
             incr total $stages
-        } elseif {[dict exists $leaves $inst] && $stages < 0} {
+        } elseif {$stages < 0} {
             set removed [remove_clock_delay $inst [expr {-$stages}]]
             if {$removed} {
                 dict set added $inst [expr {-$removed}]
@@ -493,13 +511,35 @@ set target [expr {$slowest - 15.0}]
 # The first pass guesses the stage delay high, so that long chains fall
 # short rather than overshoot. The later passes measure it.
 set step 16.0
-foreach pass {1 2 3 4} {
+foreach pass {1 2 3 4 5 6} {
     balance_clock $target $step
     if {![dict size $added]} break
     set before $arrivals
     set arrivals [clock_sink_arrivals]
-    set step [delay_step $before]
+
+    # Once few stages move, legalization alone shifts the measured step, so
+    # it is held to what a stage took on the routed top (15 to 26 ps).
+    set step [expr {min(max([delay_step $before], 14.0), 22.0)}]
 }
+
+# Leaves by mean arrival on the last short global route, tiles at their
+# pin arrival plus the middle of their own latency
+set leaf_times {}
+dict for {sink arrival} $arrivals {
+    dict lappend leaf_times [[[$sink getNet] getFirstOutput] getInst] $arrival
+}
+set rows {}
+dict for {inst times} $leaf_times {
+    lappend rows [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+        [tcl::mathfunc::max {*}$times] [llength $times] [$inst getName]]
+}
+set stream [open $::env(BUILD_DIR)/reports/cts_clock_leaves.rpt w]
+puts $stream [format "core_clk leaves at SS, target %.1f ps" $target]
+puts $stream [format "%8s %8s %8s %6s  %s" mean min max sinks leaf]
+foreach row [lsort -real -decreasing -index 0 $rows] {
+    puts $stream [format "%8.1f %8.1f %8.1f %6d  %s" {*}$row]
+}
+close $stream
 
 # Arrivals on the last short global route, beside the placement estimates
 # that the stage's own report gives
