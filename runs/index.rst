@@ -349,10 +349,20 @@ so no hold figure is given before that.
      - 
      - 
      - 152d858
+   * - top-cts-6
+     - ``ramona_mac``
+     - clock tree on full-3's placement; top flops 510.2 to 556.9 ps, skew 46.7 ps at SS on global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - da26b65
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
 the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7,
 top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
 top-place-8 and top-cts-4), full-1.rst (the first clean ``make signoff``: tile-route-2,
 top-place-9, top-cts-5 and top-route-3), top-groute-3.rst (runs top-route-4
-and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst and function-1.rst beside this table.
+and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst and function-1.rst beside this table.
