@@ -316,11 +316,15 @@ foreach ram $rams {
 # The builder balances each tree on its own, and the trees behind the gates
 # not against the rest. Every branch that arrives early is delayed by buffers
 # at its input, from the trunk down to the leaves, until its mean arrival at
-# SS meets the target. A tile counts as a leaf at its pin arrival plus the
-# middle of its own latency from the view.
+# SS meets the target. A tile counts as a leaf at its pin arrival plus its
+# latest latency from the view, less 15 ps. Its own flops spread over about
+# 50 ps, so a tile balanced by the middle of that spread ended 23 ps past the
+# top's latest flops and set the insertion delay of the whole block
+# (top-cts-6). Balanced this way, the tile's latest flops meet the top's
+# latest, and its earliest stay well within the skew limit.
 set_propagated_clock [all_clocks]
 set tile_latency [tile_clock_latency SS]
-set tile_middle [expr {([lindex $tile_latency 0] + [lindex $tile_latency 1]) / 2}]
+set tile_offset [expr {[lindex $tile_latency 1] - 15.0}]
 set ram_pins {}
 foreach ram $rams { lappend ram_pins [$ram findITerm clk] }
 
@@ -338,7 +342,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 proc clock_sink_arrivals {} {
-    global tiles ram_pins tile_middle
+    global tiles ram_pins tile_offset
     join_fences
     detailed_placement
     global_route -congestion_iterations 3 -allow_congestion
@@ -350,7 +354,7 @@ proc clock_sink_arrivals {} {
     }
     foreach iterm [concat $tiles $ram_pins] {
         set arrival [macro_clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] SS]
-        if {[lsearch -exact $tiles $iterm] >= 0} { set arrival [expr {$arrival + $tile_middle}] }
+        if {[lsearch -exact $tiles $iterm] >= 0} { set arrival [expr {$arrival + $tile_offset}] }
         dict set arrivals $iterm $arrival
     }
     return $arrivals
@@ -395,9 +399,10 @@ proc remove_clock_delay {inst stages} {
 
 # A branch above the leaves takes as many stages as its latest sink allows.
 # A leaf takes what brings its mean nearest the target. A branch whose sinks
-# are all late gives back whole stages, since its leaves cannot: in full-3 a
-# preload gate took eleven stages in the first pass, each slower than the
-# step, and its flops stayed 75 ps behind the rest after four passes.
+# are all over half a stage late gives back stages, since its leaves cannot:
+# in full-3 a preload gate took eleven stages in the first pass, each slower
+# than the step, and its flops stayed 75 ps behind the rest after four
+# passes.
 proc balance_clock {target step} {
     global block arrivals added
     set root [$block findInst core_clk_root_buffer]
@@ -443,8 +448,8 @@ proc balance_clock {target step} {
         set stages [expr {int(floor(($target - $latest) / $step))}]
         if {[dict exists $leaves $inst]} {
             set stages [expr {min(round(($target - $mean) / $step), int(floor(($target + $step / 2 - $latest) / $step)))}]
-        } elseif {$earliest > $target + $step} {
-            set stages [expr {-int(floor(($earliest - $target) / $step))}]
+        } elseif {$earliest > $target + $step / 2} {
+            set stages [expr {-round(($earliest - $target) / $step)}]
         } elseif {$stages < 0} {
             set stages 0
         }
@@ -523,7 +528,7 @@ foreach pass {1 2 3 4 5 6} {
 }
 
 # Leaves by mean arrival on the last short global route, tiles at their
-# pin arrival plus the middle of their own latency
+# pin arrival plus their latest latency less 15 ps
 set leaf_times {}
 dict for {sink arrival} $arrivals {
     dict lappend leaf_times [[[$sink getNet] getFirstOutput] getInst] $arrival

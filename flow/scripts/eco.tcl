@@ -13,7 +13,6 @@ set_dont_use $::env(DONT_USE)
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set reports $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3}]
 
 # Extracted parasitics
 # Extraction drops the router's patches from the database it runs on, so it
@@ -30,11 +29,22 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Slew and setup repair
+# Extracted wires are slower than global route's estimate. On the top they
+# left three pins over the slew limit and two endpoints 30 ps short of setup
+# at SS (full-3), so both are repaired here, ahead of hold. Only moves that
+# leave a new, moved or resized cell are allowed, since those are what the
+# reroute below finds: a swapped pin or a removed buffer would keep its old
+# wires.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
 # Hold repair
 # repair_timing leaves a few endpoints in each round (RSZ-0064). Those get a
 # delay cell in front of the failing pin, which is what the repair would
 # have put there.
-global_route -start_incremental
+set hold_margin $eco_hold_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 5
 set added 0
 foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 200 -endpoint_path_count 1 \
