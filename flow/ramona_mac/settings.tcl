@@ -34,6 +34,6 @@ set route_setup_margin 40
 # Flat timing read hold from the tiles' drains into u_drain 6 ps worse than
 # the top did (-3.4 ps at FF in full-3, after a repair with 3 ps of margin),
 # so the top repairs hold with 8 ps. With 10 ps the repair added 361 cells on
-# full-3 and the ECO route stopped on a pin without access (DRT-1231).
+# full-3.
 set eco_setup_margin 5
 set eco_hold_margin 8

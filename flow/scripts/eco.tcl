@@ -102,5 +102,37 @@ global_route -end_incremental
 # The router sweeps the whole block in each of its first passes, however few
 # nets were touched. Violations it has not cleared after 20 passes stay for
 # sign-off to report.
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1
+# It can also stop on a pin that has lost its access point (DRT-1231), on a
+# net that was not touched: with 361 hold buffers on full-3's routed top it
+# stopped so on a flop's SE pin in its third pass. The nets of each cell so
+# named then lose their wires too and are routed again, twice at most. Only
+# the router's log names the pins, so the log is kept in a string as well.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set cells {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+        dict set cells [string range $pin 0 [expr {[string last / $pin] - 1}]] $pin
+    }
+    if {$attempt > 2 || ![dict size $cells]} {
+        error $message
+    }
+    global_route -start_incremental
+    dict for {name pin} $cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "$message, and no cell for $pin"
+        }
+        puts "ECO: detailed route stopped on $pin (DRT-1231), so the nets of $name are routed again"
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+}
 write_db $::env(BUILD_DIR)/eco.odb
