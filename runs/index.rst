@@ -359,10 +359,20 @@ so no hold figure is given before that.
      - 
      - 
      - da26b65
+   * - eco-1
+     - ``ramona_mac``
+     - ECO stage with slew and setup repair on full-3's routed top: slew net repaired, no setup violation left; detailed route stopped on DRT-1231 with 361 hold cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - a760214's ECO stage before its -skip options
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
 the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7,
 top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
 top-place-8 and top-cts-4), full-1.rst (the first clean ``make signoff``: tile-route-2,
 top-place-9, top-cts-5 and top-route-3), top-groute-3.rst (runs top-route-4
-and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst and function-1.rst beside this table.
+and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst and function-1.rst beside this table.

@@ -318,10 +318,11 @@ foreach ram $rams {
 # at its input, from the trunk down to the leaves, until its mean arrival at
 # SS meets the target. A tile counts as a leaf at its pin arrival plus its
 # latest latency from the view, less 15 ps. Its own flops spread over about
-# 50 ps, so a tile balanced by the middle of that spread ended 23 ps past the
-# top's latest flops and set the insertion delay of the whole block
-# (top-cts-6). Balanced this way, the tile's latest flops meet the top's
-# latest, and its earliest stay well within the skew limit.
+# 50 ps (206 to 253 ps at SS in top-cts-6), so a tile balanced by the middle
+# of that spread has its latest flops 23 ps past the target, later than the
+# top's own latest, and they set the insertion delay of the whole block.
+# Balanced this way, its latest flops lie 15 ps past the target, near the
+# top's latest, and its earliest stay well within the skew limit.
 set_propagated_clock [all_clocks]
 set tile_latency [tile_clock_latency SS]
 set tile_offset [expr {[lindex $tile_latency 1] - 15.0}]
