@@ -84,7 +84,7 @@ must fail there. A miss that is still open stands in `signoff/pending`.
 
 Stages by level, each saving a database under `build/LEVEL/` and rerun only
 when the content of its inputs changes: `synth`, `floorplan`, `pdn`, `scan`,
-`global_place`, `place`, `stitch`, `cts`, `route`, `eco` (hold repair on the
+`global_place`, `place`, `stitch`, `cts`, `route`, `eco` (slew, setup and hold repair on the
 routed layout with extracted parasitics, then an incremental route) and
 `final` (for example
 `make build/mac_tile/cts.odb`), then `make mac_tile-gds`,
@@ -122,22 +122,27 @@ included.
 Open, in the order they will be taken up:
 
 - Clock insertion at the top: 621.3 ps at SS over all sinks against 595, and
-  119.1 ps of skew (full-3). The balancing delays every branch to the
-  slowest leaf (532.3 ps on the global route, one of the copies that the
-  wide-leaf split makes), and that leaf's flops came out later still once
-  extracted. The slowest leaves have to be brought in before the target is
-  set.
+  119.1 ps of skew (full-3). One preload gate had eleven delay stages that
+  the balancing could not take back, and tiles 6 and 7 shared one buffer
+  that left their pins 25 ps late. The tree stage now gives back stages from
+  branches that are all late, gives each tile its own buffer and counts a
+  tile at its latest latency less 15 ps; on full-3's placement the top's
+  flops then spread 510.2 to 556.9 ps at SS on the global route (top-cts-6),
+  and the full run with these changes is full-5.
 - Static IR drop at the top: 3.41% on VDD at the spine's SRAMs and 14.5% on
-  VSS along one row just above the tiles, whose rail is fed only from its
-  ends (full-3). Grids with M7 at 5.4 um and M5 and M6 at 2.7 um pitch read
-  2.8% and 1.8% on top-route-5's layout in OpenROAD's analysis; the last one
-  routed globally without overflow, but its detailed route is untried.
-- Setup at SS: -29.8 ps on 2 endpoints in `u_remap` (full-3). The flow has
-  no setup repair after the detailed route.
-- Slew: 3 pins at 431 ps against 320 ps in `u_remap` and `u_preload`, which
-  the repair at global route left (full-3).
+  VSS along one row just above the tiles (full-3). The tiles' grid now has a
+  halo that keeps that row's vias, and M5 and M6 straps at 2.7 um and M7 at
+  5.4 um; OpenROAD's analysis of the rebuilt grid on full-3's placement read
+  1.79% (VDD) and 1.87% (VSS), and the global route stayed without overflow
+  (ir-grid-1). The sign-off figure awaits full-5.
+- Setup at SS (-29.8 ps on 2 endpoints in `u_remap`) and slew (3 pins at
+  431 ps against 320 ps, one net), both left by the repair at global route
+  in full-3. The ECO stage now repairs slew and setup on the extracted
+  layout ahead of hold; on full-3's routed top that repaired the net and
+  left no setup violation (eco-1), and full-5 is the first run through it.
 - Hold in flat timing: -3.4 ps at FF on tile drain outputs into `u_drain`,
-  where the top's own timing on the tile's view passes (full-3).
+  where the top's own timing on the tile's view passes (full-3). The top's
+  ECO now repairs hold with 8 ps of margin against 3.
 - The four-state simulation, the floorplan check and the rejects runs of
   the timing, insertion and SLVT checks were still queued in full-3's
   sign-off script when this was written. The top's scan shift simulation
