@@ -2,10 +2,11 @@ Ramona-MAC design review
 ========================
 
 Before any RTL was written, the architecture in *Ramona-MAC specification* was
-reviewed by people who had no part in it. They were given only the
-requirements and the architecture, worked concrete cases through it step by
-step, recomputed its budgets, and reported only faults that they could show
-with a failing case. A second review of the corrected architecture followed.
+reviewed against the requirements alone, in separate passes for three kinds
+of failure (ordinary operation, limits and mode changes, budgets) and one
+pass over the design as a whole. Each finding was shown by a concrete failing
+case, and the architecture was fixed as listed. A second review of the
+corrected architecture followed.
 Its findings are S1 to S6, and the first review's are R1 to R12.
 
 The table keeps the result. Each row gives the failing case, its severity, the
@@ -184,3 +185,21 @@ fix that the architecture now carries, and the testbench run (by its
        column. The table sits at the top, and its values follow the remap to
        the ``step_pre`` pins of the tiles.
      - preload
+
+Status of the covering runs
+---------------------------
+
+The testbench runs named above are among the sixteen of the testbench, and
+all pass in the sign-off bench check and in CI. The crossings and clocks
+checks pass in the sign-off runs of both levels, and the floorplan check
+passes in CI and on the placed databases of full-3. Two named runs miss:
+
+* ``signoff ir`` (R9) passes on the tile (0.31%) and failed on the top in
+  full-3: 3.41% on VDD at the spine's SRAMs and 14.5% on VSS along the row
+  above the tiles, against 2.5%. The VSS rail of that row had lost its vias
+  to M5 beside the tiles' grid, and the spine's straps were too sparse; both
+  were changed after full-3 (run ir-grid-1 in the project's run records).
+* The insertion and skew script (R11) failed at SS in full-3: 621.3 ps
+  against 595 ps and 119.1 ps of skew against 100 ps, from one over-delayed
+  clock gate and two tiles on a shared buffer (run top-cts-6).
+
