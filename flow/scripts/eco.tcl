@@ -57,12 +57,17 @@ foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 200
 }
 puts "ECO: $added delay cells in front of endpoints left by repair_timing"
 
-# Legalize the new cells alone, then reroute every net whose pins were
-# changed or moved. A routed cell that the legalizer moved would short the
-# wires around its new place, so the cells that were there before are locked.
+# Legalize the new and resized cells alone, then reroute every net whose
+# pins were changed or moved. A routed cell that the legalizer moved would
+# short the wires around its new place, so the cells that are as they were
+# are locked. A resized cell is left free: in full-5 nine cells sized up by
+# the setup repair were locked where they had grown over a neighbour, and the
+# final stage's placement check found eight overlaps.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [dict get $placed $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
