@@ -192,14 +192,12 @@ Status of the covering runs
 The testbench runs named above are among the sixteen of the testbench, and
 all pass in the sign-off bench check and in CI. The crossings and clocks
 checks pass in the sign-off runs of both levels, and the floorplan check
-passes in CI and on the placed databases of full-3. Two named runs miss:
+passes in CI. ``signoff ir`` (R9) passes at both levels since full-5: 0.31%
+on the tile, and 1.79% (VDD) and 1.86% (VSS) on the top, against 2.5%, once
+the row above the tiles kept its vias to M5 and the spine's straps were
+made denser (run ir-grid-1 in the project's run records; full-3 had read
+3.41% and 14.5%). One named run misses:
 
-* ``signoff ir`` (R9) passes on the tile (0.31%) and failed on the top in
-  full-3: 3.41% on VDD at the spine's SRAMs and 14.5% on VSS along the row
-  above the tiles, against 2.5%. The VSS rail of that row had lost its vias
-  to M5 beside the tiles' grid, and the spine's straps were too sparse; both
-  were changed after full-3 (run ir-grid-1 in the project's run records).
 * The insertion and skew script (R11) failed at SS in full-3: 621.3 ps
   against 595 ps and 119.1 ps of skew against 100 ps, from one over-delayed
   clock gate and two tiles on a shared buffer (run top-cts-6).
-

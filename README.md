@@ -15,28 +15,30 @@ slave on its own clock.
 
 The design is **not signed off**. The tile `mac_tile` passes the full
 sign-off run on its routed layout (SIGNOFF PASS in tile-signoff-1, and in
-full-1 and full-3 from a clean checkout). The top level was built to GDS from
-a clean checkout in full-3, routed without a violation, and its sign-off run
-passes 26 checks, DRC, LVS, routing, clocks, crossings, equivalence and
-gate-level simulation among them. It misses setup by 29.8 ps at SS, the slew limit on
-three pins and the IR limit, and the project's own checks miss the clock
-insertion limit at SS (621.3 ps) and hold in flat timing (see Status and
-`signoff/pending`).
+full-1, full-3 and full-5 from a clean checkout). The top level was built to
+GDS from a clean checkout in full-5, with one restart from its ECO stage, and
+its sign-off run passes 25 checks, DRC, LVS, routing, IR, clocks,
+crossings, equivalence and gate-level simulation among them. It misses setup
+by 13.2 ps at SS, hold by 0.4 ps at FF and the slew limit on three pins, and
+the router's own report after the ECO stage still lists 807 violations,
+which sign-off's DRC, run on 203 of the die's 1,012 windows, did not meet.
+The project's own checks miss flat timing and, in full-3, the clock
+insertion limit (see Status and `signoff/pending`).
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +26.8 ps; top -29.8 ps on 2 endpoints in its sign-off run, and the same in flat timing across both levels | full-3 (tile at 02be8f8, top at 10fbf4b) |
-| hold at FF | >= 0 | tile +6.9 ps; top passes in its sign-off run; flat timing across both levels -3.4 ps (tile drain outputs into `u_drain`) | full-3 |
+| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +25.3 ps; top -13.2 ps on 2 endpoints (`out_ready` to `u_packer/slot_count[0]`) in its sign-off run; flat timing across both levels -8.7 ps | full-5 (tile at cc7d3de, top's ECO onward at a1abf9c) |
+| hold at FF | >= 0 | tile +6.9 ps; top -0.4 ps on 1 endpoint (`u_drain` chain 7 into chain 6) in its sign-off run and in flat timing | full-5 |
 | sustained throughput, test slots included | >= 56 MACs per cycle | 56.000 | bench `workload`, 55330bc |
 | results with four test slots against none | same words, same cycles | equal over 2,275 words | bench `workload`, 55330bc |
 | back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 55330bc |
 | activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 55330bc |
 | clock insertion delay from the `core_clk` pin | <= 595 ps | 621.3 ps at SS and 369.1 ps at FF over all sinks of both levels (`scripts/clock_insertion.tcl`), a miss | full-3 |
 | clock skew over all sinks | <= 100 ps | 119.1 ps at SS (a miss) and 81.7 ps at FF over all sinks of both levels | full-3 |
-| port registers from their level's mean arrival | <= 30 ps | tile 10.4 ps; top within the sign-off clocks check (16 of 16), 15.4 ps at SS on its global route | full-1; full-3 |
-| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top 3.41% on VDD (spine SRAMs) and 14.5% on VSS (one row above the tiles), misses | tile-signoff-1; full-3 |
+| port registers from their level's mean arrival | <= 30 ps | tile 9.2 ps at SS, 7.4 ps at FF; top within the sign-off clocks check (16 of 16), and 24.8 ps at SS and 39.3 ps at FF (a miss) from the mean of all the top's flops in the final stage's own report | full-5 |
+| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top 1.79% on VDD and 1.86% on VSS | full-5 |
 | SLVT share of cells | <= 35% | 0.52% of 241,096 cells (final top, eight final tiles), `scripts/slvt_share.py` | full-3 |
 | tile starting utilization | 57% | 56.9% after the scan swap, 64.2% routed | tile-route-1 |
 | tile cells (estimate 26,000) | size limit 52,000 x 1.5 | 22,353 after synthesis | tile-signoff-1 |
@@ -116,38 +118,38 @@ specification), a testbench of sixteen
 runs that all pass, coverage and mutants, constraints for both modes at both
 levels, the floorplan check, the four-state reset simulation, and the tile
 from synthesis to GDS and hand-off views with SIGNOFF PASS (tile-signoff-1,
-and again in full-1 and full-3 from a clean checkout), its scan shift simulation
-included.
+and again in full-1, full-3 and full-5 from a clean checkout), its scan shift
+simulation included. The top's static IR drop passes since full-5 (1.79% on
+VDD, 1.86% on VSS), as do its DRC, LVS, routing and clocks checks, and its
+scan shift simulation (20 chains, 36,674 flops).
 
 Open, in the order they will be taken up:
 
+- The top's ECO route. In full-5 the detailed route after the ECO's repairs
+  stopped on a scan-enable pin without access point (DRT-1231) whose net the
+  ECO had not touched, twice, on the same pin. The retry in the same session
+  then routed every net again from its guides and ended at 807 violations
+  after twenty passes, mostly in the north band, where the stage's first
+  route had ended clean. Sign-off's DRC (203 of 1,012 windows) and LVS pass
+  on that layout, but the router's report is not clean. The retry has to
+  keep the other wires, or run in a session of its own.
+- Setup at SS: -13.2 ps on 2 endpoints (`out_ready` to
+  `u_packer/slot_count[0]`), hold at FF: -0.4 ps on one `u_drain` chain
+  endpoint, and slew: 351 ps against 320 ps on 3 pins in `u_feeder`
+  (full-5). The ECO's repairs had cleared the extracted setup miss (-122.1
+  ps to +6.9 ps) and hold on the first route's wires; these misses are on the
+  wires of the retry's route, which no repair has seen.
+- Flat timing across both levels: setup -8.7 ps at SS (`scan_in[0]` into
+  tile 0) and hold -0.4 ps at FF (full-5).
 - Clock insertion at the top: 621.3 ps at SS over all sinks against 595, and
-  119.1 ps of skew (full-3). One preload gate had eleven delay stages that
-  the balancing could not take back, and tiles 6 and 7 shared one buffer
-  that left their pins 25 ps late. The tree stage now gives back stages from
-  branches that are all late, gives each tile its own buffer and counts a
-  tile at its latest latency less 15 ps; on full-3's placement the top's
-  flops then spread 510.2 to 556.9 ps at SS on the global route (top-cts-6),
-  and the full run with these changes is full-5.
-- Static IR drop at the top: 3.41% on VDD at the spine's SRAMs and 14.5% on
-  VSS along one row just above the tiles (full-3). The tiles' grid now has a
-  halo that keeps that row's vias, and M5 and M6 straps at 2.7 um and M7 at
-  5.4 um; OpenROAD's analysis of the rebuilt grid on full-3's placement read
-  1.79% (VDD) and 1.87% (VSS), and the global route stayed without overflow
-  (ir-grid-1). The sign-off figure awaits full-5.
-- Setup at SS (-29.8 ps on 2 endpoints in `u_remap`) and slew (3 pins at
-  431 ps against 320 ps, one net), both left by the repair at global route
-  in full-3. The ECO stage now repairs slew and setup on the extracted
-  layout ahead of hold; on full-3's routed top that repaired the net and
-  left no setup violation (eco-1), and full-5 is the first run through it.
-- Hold in flat timing: -3.4 ps at FF on tile drain outputs into `u_drain`,
-  where the top's own timing on the tile's view passes (full-3). The top's
-  ECO now repairs hold with 8 ps of margin against 3.
-- The four-state simulation, the floorplan check and the rejects runs of
-  the timing, insertion and SLVT checks were still queued in full-3's
-  sign-off script when this was written. The top's scan shift simulation
-  passed there (20 chains, 36,674 flops).
+  119.1 ps of skew (full-3); see the targets table for full-5. The port
+  registers at FF lie 39.3 ps from the mean of the top's flops on the final
+  stage's own report, against the plan's 30 ps, though sign-off's clocks
+  check passes.
 - One complete `make signoff` that ends with SIGNOFF PASS at both levels.
-  full-3 built both levels to GDS from a clean checkout and ran the top's
-  sign-off, with the top restarted three times on the way (see
-  `runs/full-3.rst`).
+  full-5 built both levels to GDS from a clean checkout and ran both
+  sign-off runs. The top was restarted once from its ECO stage, with make's
+  `-o` options holding the other stamps; the sign-off script's own make
+  calls do not inherit those, began to rebuild the tile's ECO and the top,
+  and were stopped, and the own checks were run by hand (see
+  `runs/full-5.rst`).
