@@ -11,7 +11,9 @@ against an expected value; a mismatch retires the column for good and raises
 streams, the descriptor scoreboard, seven SRAM macros and an AHB-Lite register
 slave on its own clock.
 
-![Top level after detailed route and its ECO stage, run full-3: eight tiles, the spine of SRAMs, the north and south bands and the west zone; M4 in cyan, M6 in red, M7 in green](doc/images/ramona_mac_routed.png)
+![Top level after detailed route and its ECO stage, run full-5: eight tiles, the spine of SRAMs, the north and south bands and the west zone; M4 in cyan, M6 in red, M7 in green](doc/images/ramona_mac_routed.png)
+
+The tile `mac_tile` after detailed route, run full-5 (M4 and M6): ![mac_tile routed, run full-5](doc/images/mac_tile_routed.png)
 
 The design is **not signed off**. The tile `mac_tile` passes the full
 sign-off run on its routed layout (SIGNOFF PASS in tile-signoff-1, and in
