@@ -187,3 +187,34 @@ The project's own checks
    * - flat timing func TT, shift SS, TT, FF
      - PASS (setup 133.5, 394.9, 573.7 and 619.4 ps; hold 10.5, 17.3, 11.9
        and 7.0 ps)
+   * - flat timing rejects (half period)
+     - fails as it must: setup WNS -477.7 ps
+   * - clock insertion SS
+     - PASS, 568.1 ps (limit 595) and 82.3 ps of skew (limit 100) over
+       36,345 sinks; latest ``u_tile4`` lane 5 registers, earliest
+       ``u_remap/tile_weight[9]`` at 485.8 ps (full-3: 621.3 ps, 119.1 ps)
+   * - clock insertion FF
+     - PASS, 368.0 ps, 80.9 ps of skew
+   * - clock insertion rejects (slow tile clock buffers)
+     - fails as it must: 2,001.8 ps
+   * - SLVT share
+     - PASS, 0.48% of 241,250 cells; the all-SLVT tile fails as it must
+   * - floorplan check, tile and top
+     - PASS on the placed databases (the top's from the second pass
+       described above); the drain pin on the north edge fails as it must
+   * - scan shift rejects, top
+     - running when this record was written
+
+What is open after full-5
+-------------------------
+
+* The ECO's detailed route: the same untouched SE pin lost its access point
+  in both attempts, and the retry in the same session routed every net again
+  from its guides instead of keeping the wires of the first route. The
+  retry has to destroy only the named nets and keep the rest, or run in a
+  session of its own, and the pin's neighbourhood has to be looked at.
+* The slack and slew misses stand on the retry's wires, which no repair
+  saw; on the first route's wires, the ECO's repairs had read +6.9 ps of
+  setup at SS and +8.0 ps of hold margin at FF before routing.
+* The sign-off script's own make calls have to run without rebuilding when
+  make was started with ``-o``.

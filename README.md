@@ -24,8 +24,8 @@ crossings, equivalence and gate-level simulation among them. It misses setup
 by 13.2 ps at SS, hold by 0.4 ps at FF and the slew limit on three pins, and
 the router's own report after the ECO stage still lists 807 violations,
 which sign-off's DRC, run on 203 of the die's 1,012 windows, did not meet.
-The project's own checks miss flat timing and, in full-3, the clock
-insertion limit (see Status and `signoff/pending`).
+The project's own checks miss flat timing; the clock insertion delay and
+skew over both levels now pass (see Status and `signoff/pending`).
 
 ## Targets and measured results
 
@@ -37,8 +37,8 @@ insertion limit (see Status and `signoff/pending`).
 | results with four test slots against none | same words, same cycles | equal over 2,275 words | bench `workload`, 55330bc |
 | back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 55330bc |
 | activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 55330bc |
-| clock insertion delay from the `core_clk` pin | <= 595 ps | 621.3 ps at SS and 369.1 ps at FF over all sinks of both levels (`scripts/clock_insertion.tcl`), a miss | full-3 |
-| clock skew over all sinks | <= 100 ps | 119.1 ps at SS (a miss) and 81.7 ps at FF over all sinks of both levels | full-3 |
+| clock insertion delay from the `core_clk` pin | <= 595 ps | 568.1 ps at SS and 368.0 ps at FF over all 36,345 sinks of both levels (`scripts/clock_insertion.tcl`; full-3 had 621.3 ps at SS) | full-5 |
+| clock skew over all sinks | <= 100 ps | 82.3 ps at SS (485.8 to 568.1 ps) and 80.9 ps at FF over all sinks of both levels | full-5 |
 | port registers from their level's mean arrival | <= 30 ps | tile 9.2 ps at SS, 7.4 ps at FF; top within the sign-off clocks check (16 of 16), and 24.8 ps at SS and 39.3 ps at FF (a miss) from the mean of all the top's flops in the final stage's own report | full-5 |
 | static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top 1.79% on VDD and 1.86% on VSS | full-5 |
 | SLVT share of cells | <= 35% | 0.52% of 241,096 cells (final top, eight final tiles), `scripts/slvt_share.py` | full-3 |
@@ -122,8 +122,10 @@ levels, the floorplan check, the four-state reset simulation, and the tile
 from synthesis to GDS and hand-off views with SIGNOFF PASS (tile-signoff-1,
 and again in full-1, full-3 and full-5 from a clean checkout), its scan shift
 simulation included. The top's static IR drop passes since full-5 (1.79% on
-VDD, 1.86% on VSS), as do its DRC, LVS, routing and clocks checks, and its
-scan shift simulation (20 chains, 36,674 flops).
+VDD, 1.86% on VSS), as do its DRC, LVS, routing and clocks checks, its
+scan shift simulation (20 chains, 36,674 flops), and the clock insertion
+delay and skew over all sinks of both levels (568.1 ps and 82.3 ps at SS,
+against 621.3 ps and 119.1 ps in full-3).
 
 Open, in the order they will be taken up:
 
@@ -143,11 +145,9 @@ Open, in the order they will be taken up:
   wires of the retry's route, which no repair has seen.
 - Flat timing across both levels: setup -8.7 ps at SS (`scan_in[0]` into
   tile 0) and hold -0.4 ps at FF (full-5).
-- Clock insertion at the top: 621.3 ps at SS over all sinks against 595, and
-  119.1 ps of skew (full-3); see the targets table for full-5. The port
-  registers at FF lie 39.3 ps from the mean of the top's flops on the final
-  stage's own report, against the plan's 30 ps, though sign-off's clocks
-  check passes.
+- Port registers at the top: 39.3 ps at FF from the mean of the top's flops
+  on the final stage's own report, against the plan's 30 ps, though
+  sign-off's clocks check passes (full-5).
 - One complete `make signoff` that ends with SIGNOFF PASS at both levels.
   full-5 built both levels to GDS from a clean checkout and ran both
   sign-off runs. The top was restarted once from its ECO stage, with make's
