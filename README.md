@@ -41,10 +41,10 @@ skew over both levels now pass (see Status and `signoff/pending`).
 | clock skew over all sinks | <= 100 ps | 82.3 ps at SS (485.8 to 568.1 ps) and 80.9 ps at FF over all sinks of both levels | full-5 |
 | port registers from their level's mean arrival | <= 30 ps | tile 9.2 ps at SS, 7.4 ps at FF; top within the sign-off clocks check (16 of 16), and 24.8 ps at SS and 39.3 ps at FF (a miss) from the mean of all the top's flops in the final stage's own report | full-5 |
 | static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top 1.79% on VDD and 1.86% on VSS | full-5 |
-| SLVT share of cells | <= 35% | 0.52% of 241,096 cells (final top, eight final tiles), `scripts/slvt_share.py` | full-3 |
+| SLVT share of cells | <= 35% | 0.48% of 241,250 cells (final top, eight final tiles), `scripts/slvt_share.py` | full-5 |
 | tile starting utilization | 57% | 56.9% after the scan swap, 64.2% routed | tile-route-1 |
 | tile cells (estimate 26,000) | size limit 52,000 x 1.5 | 22,353 after synthesis | tile-signoff-1 |
-| top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,972 after synthesis (sign-off size check passes) | full-3 |
+| top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,972 after synthesis (sign-off size check passes) | full-5 |
 | RTL line and branch coverage | >= 90% | 99.0% lines, 98.6% branches | signoff coverage, function-1 |
 | mutants caught | 85% of 30, 70% of 20 control | pass, 4 survivors listed in runs/ | signoff mutants, function-1 |
 
