@@ -202,8 +202,8 @@ The project's own checks
    * - floorplan check, tile and top
      - PASS on the placed databases (the top's from the second pass
        described above); the drain pin on the north edge fails as it must
-   * - scan shift rejects, top
-     - running when this record was written
+   * - scan shift rejects, top (one SI left open)
+     - fails as it must (about 35 minutes)
 
 What is open after full-5
 -------------------------
