@@ -32,28 +32,45 @@ queued() {
     echo $((SECONDS - start)) > "$log_dir/$name.seconds"
 }
 
+# The checks judge what make has built and never build anything again. Each
+# stage's inputs stamp is held as old (-o), so a sub-make started here
+# neither rewrites a stamp, which two queues would do at once, nor reruns a
+# stage after a make that was itself run with stamps held (full-5 restarted
+# the tile's ECO and the top from its floorplan so).
+held=()
+for stamp in build/*/*.inputs; do
+    held+=(-o "$stamp")
+done
+if [ ${#held[@]} -eq 0 ]; then
+    echo "no stage stamps under build/: nothing has been built"
+    exit 1
+fi
+make_built() {
+    make --no-print-directory "${held[@]}" "$@"
+}
+
 rm -f $log_dir/*.rc $log_dir/*.seconds $log_dir/*.run.log
 (
-    queued scan_shift_top make ramona_mac-scan-sim
+    queued scan_shift_top make_built ramona_mac-scan-sim
 ) &
 queue_pids=$!
 (
-    queued scan_shift_top_rejects make ramona_mac-scan-sim-rejects
+    queued scan_shift_top_rejects make_built ramona_mac-scan-sim-rejects
 ) &
 queue_pids="$queue_pids $!"
 (
-    queued scan_shift_tile make mac_tile-scan-sim
-    queued scan_shift_tile_rejects make mac_tile-scan-sim-rejects
+    queued scan_shift_tile make_built mac_tile-scan-sim
+    queued scan_shift_tile_rejects make_built mac_tile-scan-sim-rejects
     queued four_state_reset bash scripts/four_state_reset.sh
     queued four_state_reset_rejects bash -c '! bash scripts/four_state_reset.sh +no_reset'
-    queued flat_timing make flat-timing
-    queued flat_timing_rejects make flat-timing-rejects
-    queued clock_insertion make clock-insertion
-    queued clock_insertion_rejects make clock-insertion-rejects
-    queued slvt_share make slvt-share
-    queued slvt_share_rejects make slvt-share-rejects
-    queued floorplan make check-floorplan check-floorplan-top
-    queued floorplan_rejects make check-floorplan-rejects
+    queued flat_timing make_built flat-timing
+    queued flat_timing_rejects make_built flat-timing-rejects
+    queued clock_insertion make_built clock-insertion
+    queued clock_insertion_rejects make_built clock-insertion-rejects
+    queued slvt_share make_built slvt-share
+    queued slvt_share_rejects make_built slvt-share-rejects
+    queued floorplan make_built check-floorplan check-floorplan-top
+    queued floorplan_rejects make_built check-floorplan-rejects
 ) &
 queue_pids="$queue_pids $!"
 wait $queue_pids

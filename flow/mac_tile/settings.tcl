@@ -16,4 +16,5 @@ set route_setup_margin 5
 
 # ECO
 set eco_setup_margin 5
+set eco_slew_margin 0
 set eco_hold_margin 3

@@ -35,5 +35,10 @@ set route_setup_margin 40
 # the top did (-3.4 ps at FF in full-3, after a repair with 3 ps of margin),
 # so the top repairs hold with 8 ps. With 10 ps the repair added 361 cells on
 # full-3.
-set eco_setup_margin 5
+# The ECO routes every net again from its guide, which moved setup by up to
+# 7 ps on another ASAP7 block ('signoff help closing', ECOs), so setup is
+# repaired with 12 ps. Slew and capacitance keep 10% in hand for the same
+# reason: full-5's reroute left three pins at 351 ps against 320 ps.
+set eco_setup_margin 12
+set eco_slew_margin 10
 set eco_hold_margin 8

@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 # reroute below finds: a swapped pin or a removed buffer would keep its old
 # wires.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # Hold repair
@@ -104,40 +104,24 @@ if {$changed == 0} {
 }
 global_route -end_incremental
 
-# The router sweeps the whole block in each of its first passes, however few
-# nets were touched. Violations it has not cleared after 20 passes stay for
-# sign-off to report.
-# It can also stop on a pin that has lost its access point (DRT-1231), on a
-# net that was not touched: with 361 hold buffers on full-3's routed top it
-# stopped so on a flop's SE pin in its third pass. The nets of each cell so
-# named then lose their wires too and are routed again, twice at most. Only
-# the router's log names the pins, so the log is kept in a string as well.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 20 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set cells {}
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-        dict set cells [string range $pin 0 [expr {[string last / $pin] - 1}]] $pin
+# The router routes every net again from its guide in any case: on the top
+# its first pass met 15,231 violations after 491 nets were rerouted, against
+# 7,365 in the route stage (full-5), so the kept wires spared it no work.
+# There, twice, it stopped ten minutes in on a flop pin that had lost its
+# access point (DRT-1231) on an untouched net, and a second detailed_route in
+# the same session then stalled at 807 violations for 16 passes. So every
+# signal and clock net loses its wires here and keeps the guide that global
+# route gave it, as after the route stage's global route. Violations not
+# cleared after 20 passes stay for sign-off to report.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
     }
-    if {$attempt > 2 || ![dict size $cells]} {
-        error $message
-    }
-    global_route -start_incremental
-    dict for {name pin} $cells {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "$message, and no cell for $pin"
-        }
-        puts "ECO: detailed route stopped on $pin (DRT-1231), so the nets of $name are routed again"
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    global_route -end_incremental
 }
+puts "ECO: wires of $unrouted nets removed; each is routed again from its guide"
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 write_db $::env(BUILD_DIR)/eco.odb
