@@ -105,8 +105,9 @@ if {$changed == 0} {
 global_route -end_incremental
 
 # The router routes every net again from its guide in any case: on the top
-# its first pass met 15,231 violations after 491 nets were rerouted, against
-# 7,365 in the route stage (full-5), so the kept wires spared it no work.
+# its first pass met 15,231 violations after 491 nets were rerouted, as many
+# as the route stage's first pass from no wires at all (14,307, full-5), so
+# the kept wires spared it no work.
 # There, twice, it stopped ten minutes in on a flop pin that had lost its
 # access point (DRT-1231) on an untouched net, and a second detailed_route in
 # the same session then stalled at 807 violations for 16 passes. So every
