@@ -379,10 +379,20 @@ so no hold figure is given before that.
      - 807 in the router's report; sign-off DRC passes
      - 6,435 um² top cells, 64%
      - cc7d3de, top's ECO onward a1abf9c
+   * - eco-2
+     - ``ramona_mac``
+     - ECO stage rerouting every net from its guide, on full-5's routed top: setup +13.7 ps after repair, 166 hold cells; first detailed-route pass 14,249 violations and no DRT-1231; stopped in pass 2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6f5f71f's ECO stage, one pass
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
 the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7,
 top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
 top-place-8 and top-cts-4), full-1.rst (the first clean ``make signoff``: tile-route-2,
 top-place-9, top-cts-5 and top-route-3), top-groute-3.rst (runs top-route-4
-and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst and function-1.rst beside this table.
+and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst and function-1.rst beside this table.
