@@ -196,8 +196,9 @@ passes in CI. ``signoff ir`` (R9) passes at both levels since full-5: 0.31%
 on the tile, and 1.79% (VDD) and 1.86% (VSS) on the top, against 2.5%, once
 the row above the tiles kept its vias to M5 and the spine's straps were
 made denser (run ir-grid-1 in the project's run records; full-3 had read
-3.41% and 14.5%). The insertion and skew script (R11) passes since full-5
-at SS and FF: 568.1 ps and 82.3 ps of skew at SS over all sinks of both
-levels, against 595 ps and 100 ps; in full-3 it had read 621.3 ps and 119.1
+3.41% and 14.5%), and again in full-6. The insertion and skew script (R11)
+passes since full-5 at SS and FF: in full-6, 567.7 ps and 82.9 ps of skew at
+SS over all sinks of both levels, against 595 ps and 100 ps (full-5: 568.1 ps
+and 82.3 ps); in full-3 it had read 621.3 ps and 119.1
 ps, from one over-delayed clock gate and two tiles on a shared buffer (run
 top-cts-6).

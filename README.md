@@ -11,40 +11,41 @@ against an expected value; a mismatch retires the column for good and raises
 streams, the descriptor scoreboard, seven SRAM macros and an AHB-Lite register
 slave on its own clock.
 
-![Top level after detailed route and its ECO stage, run full-5: eight tiles, the spine of SRAMs, the north and south bands and the west zone; M4 in cyan, M6 in red, M7 in green](doc/images/ramona_mac_routed.png)
+![Top level after detailed route and its ECO stage, run full-6: eight tiles, the spine of SRAMs, the north and south bands and the west zone; M4 in cyan, M6 in red, M7 in green](doc/images/ramona_mac_routed.png)
 
-The tile `mac_tile` after detailed route, run full-5 (M4 and M6): ![mac_tile routed, run full-5](doc/images/mac_tile_routed.png)
+The tile `mac_tile` after detailed route, runs full-5 and full-6 (M4 and M6; both give the same picture): ![mac_tile routed, runs full-5 and full-6](doc/images/mac_tile_routed.png)
 
 The design is **not signed off**. The tile `mac_tile` passes the full
 sign-off run on its routed layout (SIGNOFF PASS in tile-signoff-1, and in
-full-1, full-3 and full-5 from a clean checkout). The top level was built to
-GDS from a clean checkout in full-5, with one restart from its ECO stage, and
-its sign-off run passes 25 checks, DRC, LVS, routing, IR, clocks,
-crossings, equivalence and gate-level simulation among them. It misses setup
-by 13.2 ps at SS, hold by 0.4 ps at FF and the slew limit on three pins, and
-the router's own report after the ECO stage still lists 807 violations,
-which sign-off's DRC, run on 203 of the die's 1,012 windows, did not meet.
-The project's own checks miss flat timing; the clock insertion delay and
-skew over both levels now pass (see Status and `signoff/pending`).
+full-1, full-3, full-5 and full-6 from a clean checkout). In full-6 one
+`make signoff` built both levels to GDS from a clean checkout and ran both
+sign-off runs and the project's own checks without a restart. The top's
+sign-off run passes 27 checks, DRC, LVS, routing, IR, clocks, crossings,
+equivalence and gate-level simulation among them, and its detailed route
+ends clean. It misses setup by 15.7 ps at SS and hold by 1.0 ps at FF, one
+endpoint each; its electrical check failed only on a pending row that no
+longer had a miss under it, and that row is gone. The project's own checks
+miss flat timing on the same two endpoints (see Status and
+`signoff/pending`).
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +25.3 ps; top -13.2 ps on 2 endpoints (`out_ready` to `u_packer/slot_count[0]`) in its sign-off run; flat timing across both levels -8.7 ps | full-5 (tile at cc7d3de, top's ECO onward at a1abf9c) |
-| hold at FF | >= 0 | tile +6.9 ps; top -0.4 ps on 1 endpoint (`u_drain` chain 7 into chain 6) in its sign-off run and in flat timing | full-5 |
+| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +25.3 ps; top -15.7 ps on 1 endpoint (`out_ready` to `u_packer/slot_count[0]`) in its sign-off run; flat timing across both levels -6.5 ps | full-6 (6f5f71f) |
+| hold at FF | >= 0 | tile +6.9 ps; top -1.0 ps on 1 endpoint (`u_drain` chain 7 into chain 6) in its sign-off run and in flat timing | full-6 |
 | sustained throughput, test slots included | >= 56 MACs per cycle | 56.000 | bench `workload`, 55330bc |
 | results with four test slots against none | same words, same cycles | equal over 2,275 words | bench `workload`, 55330bc |
 | back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 55330bc |
 | activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 55330bc |
-| clock insertion delay from the `core_clk` pin | <= 595 ps | 568.1 ps at SS and 368.0 ps at FF over all 36,345 sinks of both levels (`scripts/clock_insertion.tcl`; full-3 had 621.3 ps at SS) | full-5 |
-| clock skew over all sinks | <= 100 ps | 82.3 ps at SS (485.8 to 568.1 ps) and 80.9 ps at FF over all sinks of both levels | full-5 |
-| port registers from their level's mean arrival | <= 30 ps | tile 9.2 ps at SS, 7.4 ps at FF; top within the sign-off clocks check (16 of 16), and 24.8 ps at SS and 39.3 ps at FF (a miss) from the mean of all the top's flops in the final stage's own report | full-5 |
-| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top 1.79% on VDD and 1.86% on VSS | full-5 |
-| SLVT share of cells | <= 35% | 0.48% of 241,250 cells (final top, eight final tiles), `scripts/slvt_share.py` | full-5 |
+| clock insertion delay from the `core_clk` pin | <= 595 ps | 567.7 ps at SS and 368.3 ps at FF over all sinks of both levels (`scripts/clock_insertion.tcl`; full-3 had 621.3 ps at SS) | full-6 |
+| clock skew over all sinks | <= 100 ps | 82.9 ps at SS and 80.7 ps at FF over all sinks of both levels | full-6 |
+| port registers from their level's mean arrival | <= 30 ps | tile 10.4 ps at SS, 11.8 ps at FF (final stage's report); top within the sign-off clocks check (16 of 16), and 24.9 ps at SS and 39.9 ps at FF (a miss) from the mean of all the top's flops in the final stage's own report | full-6 |
+| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top 1.79% on VDD and 1.86% on VSS | full-6 |
+| SLVT share of cells | <= 35% | 0.49% of 241,256 cells (final top, eight final tiles), `scripts/slvt_share.py` | full-6 |
 | tile starting utilization | 57% | 56.9% after the scan swap, 64.2% routed | tile-route-1 |
 | tile cells (estimate 26,000) | size limit 52,000 x 1.5 | 22,353 after synthesis | tile-signoff-1 |
-| top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,972 after synthesis (sign-off size check passes) | full-5 |
+| top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,972 after synthesis (sign-off size check passes) | full-6 |
 | RTL line and branch coverage | >= 90% | 99.0% lines, 98.6% branches | signoff coverage, function-1 |
 | mutants caught | 85% of 30, 70% of 20 control | pass, 4 survivors listed in runs/ | signoff mutants, function-1 |
 
@@ -120,38 +121,36 @@ specification), a testbench of sixteen
 runs that all pass, coverage and mutants, constraints for both modes at both
 levels, the floorplan check, the four-state reset simulation, and the tile
 from synthesis to GDS and hand-off views with SIGNOFF PASS (tile-signoff-1,
-and again in full-1, full-3 and full-5 from a clean checkout), its scan shift
-simulation included. The top's static IR drop passes since full-5 (1.79% on
-VDD, 1.86% on VSS), as do its DRC, LVS, routing and clocks checks, its
-scan shift simulation (20 chains, 36,674 flops), and the clock insertion
-delay and skew over all sinks of both levels (568.1 ps and 82.3 ps at SS,
-against 621.3 ps and 119.1 ps in full-3).
+and again in full-1, full-3, full-5 and full-6 from a clean checkout), its
+scan shift simulation included. In full-6 one `make signoff` ran from a
+clean checkout to both sign-off runs and every own check without a
+restart, and the sign-off script's own make calls now hold every stage
+stamp, so they rebuild nothing. The top's static IR drop passes (1.79% on
+VDD, 1.86% on VSS), as do its DRC, LVS, routing, electrical and clocks
+checks, its scan shift simulation (20 chains, 36,674 flops), and the clock
+insertion delay and skew over all sinks of both levels (567.7 ps and
+82.9 ps at SS, against 621.3 ps and 119.1 ps in full-3). The ECO stage now
+routes every net again from its guide and ended clean in seven passes,
+where full-5's retry had stopped on DRT-1231 and left 807 violations
+(eco-2, full-6).
 
 Open, in the order they will be taken up:
 
-- The top's ECO route. In full-5 the detailed route after the ECO's repairs
-  stopped on a scan-enable pin without access point (DRT-1231) whose net the
-  ECO had not touched, twice, on the same pin. The retry in the same session
-  then routed every net again from its guides and ended at 807 violations
-  after twenty passes, mostly in the north band, where the stage's first
-  route had ended clean. Sign-off's DRC (203 of 1,012 windows) and LVS pass
-  on that layout, but the router's report is not clean. The retry has to
-  keep the other wires, or run in a session of its own.
-- Setup at SS: -13.2 ps on 2 endpoints (`out_ready` to
-  `u_packer/slot_count[0]`), hold at FF: -0.4 ps on one `u_drain` chain
-  endpoint, and slew: 351 ps against 320 ps on 3 pins in `u_feeder`
-  (full-5). The ECO's repairs had cleared the extracted setup miss (-122.1
-  ps to +6.9 ps) and hold on the first route's wires; these misses are on the
-  wires of the retry's route, which no repair has seen.
-- Flat timing across both levels: setup -8.7 ps at SS (`scan_in[0]` into
-  tile 0) and hold -0.4 ps at FF (full-5).
-- Port registers at the top: 39.3 ps at FF from the mean of the top's flops
+- Setup at SS: -15.7 ps on one endpoint, `out_ready` to
+  `u_packer/slot_count[0]` (full-6; full-5 missed it too). The input's
+  budget launches from 530.6 ps of clock latency, the capture flop's clock
+  reads 442.5 ps, and the path carries a 129.8 ps hold cell from the route
+  stage. The ECO's repair had left no endpoint below +13.5 ps on the first
+  route's wires; the reroute took at least 30 ps of that.
+- Hold at FF: -1.0 ps between `u_drain` chains 7 and 6 (word 242), whose
+  clocks arrive 69 ps apart (full-6; the ECO's repair had left +8.0 ps).
+- The ECO also routes the clock nets again, so the clock arrivals that its
+  repairs counted on may move; keeping the clock nets' wires is the next
+  trial, on full-6's routed top.
+- Flat timing across both levels: setup -6.5 ps at SS (the same
+  `out_ready` endpoint; `scan_in[0]` into tile 0 -6.4 ps) and hold -1.0 ps
+  at FF (the same `u_drain` endpoint) (full-6).
+- Port registers at the top: 39.9 ps at FF from the mean of the top's flops
   on the final stage's own report, against the plan's 30 ps, though
-  sign-off's clocks check passes (full-5).
-- One complete `make signoff` that ends with SIGNOFF PASS at both levels.
-  full-5 built both levels to GDS from a clean checkout and ran both
-  sign-off runs. The top was restarted once from its ECO stage, with make's
-  `-o` options holding the other stamps; the sign-off script's own make
-  calls do not inherit those, began to rebuild the tile's ECO and the top,
-  and were stopped, and the own checks were run by hand (see
-  `runs/full-5.rst`).
+  sign-off's clocks check passes (full-6).
+- SIGNOFF PASS at the top, in one complete `make signoff`.
