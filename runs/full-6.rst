@@ -86,7 +86,9 @@ wires, clock nets included: the repairs left no endpoint below +13.5 ps
 of setup at SS or +8.0 ps of hold at FF, so the reroute from guides moved
 the first by at least 30 ps and the second by at least 9 ps. The clock nets
 were routed again too, so the arrivals that both repairs counted on may
-have moved with them; no run has yet measured how much.
+have moved with them. eco-3 kept the clock nets' wires and read -14.4 ps
+and -1.3 ps with the arrivals within 1 ps of these, so the loss is on the
+data wires.
 
 The sign-off script
 -------------------
@@ -163,6 +165,6 @@ What is open after full-6
   the path with that hold cell in view, is the next step.
 * Hold at FF between ``u_drain`` chains 7 and 6, whose clocks arrive
   69 ps apart.
-* The ECO routes clock nets again along with the rest. Keeping their wires
-  would keep the arrivals that its repairs counted on; whether the router
-  then meets DRT-1231 again is to be tried on this run's routed top.
+* The ECO routes clock nets again along with the rest. eco-3 kept their
+  wires and found the same misses, so a repair judged after the ECO's
+  route is what remains.

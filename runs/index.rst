@@ -399,10 +399,20 @@ so no hold figure is given before that.
      - 0 in the router's report; sign-off DRC passes
      - 6,436 um² top cells, 64%
      - 6f5f71f
+   * - eco-3
+     - ``ramona_mac``
+     - ECO stage keeping the clock nets' wires, on full-6's routed top, with the final stage: route clean in 5 passes, no DRT-1231; not in the flow
+     - -14.4 (flow)
+     - -14.4
+     - -1.3 (flow)
+     - 
+     - 0 in the router's report
+     - 
+     - cbf9189 with the trial change
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
 the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7,
 top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
 top-place-8 and top-cts-4), full-1.rst (the first clean ``make signoff``: tile-route-2,
 top-place-9, top-cts-5 and top-route-3), top-groute-3.rst (runs top-route-4
-and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst and function-1.rst beside this table.
+and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst and function-1.rst beside this table.

@@ -144,9 +144,11 @@ Open, in the order they will be taken up:
   route's wires; the reroute took at least 30 ps of that.
 - Hold at FF: -1.0 ps between `u_drain` chains 7 and 6 (word 242), whose
   clocks arrive 69 ps apart (full-6; the ECO's repair had left +8.0 ps).
-- The ECO also routes the clock nets again, so the clock arrivals that its
-  repairs counted on may move; keeping the clock nets' wires is the next
-  trial, on full-6's routed top.
+- The reroute after the ECO's repairs costs these endpoints their margin.
+  Keeping the clock nets' wires did not change that (eco-3: -14.4 ps and
+  -1.3 ps, clock arrivals within 1 ps of full-6's), so the loss lies on the
+  data wires: the repair has to be judged after the ECO's route, or with
+  margins that cover what the reroute costs.
 - Flat timing across both levels: setup -6.5 ps at SS (the same
   `out_ready` endpoint; `scan_in[0]` into tile 0 -6.4 ps) and hold -1.0 ps
   at FF (the same `u_drain` endpoint) (full-6).
