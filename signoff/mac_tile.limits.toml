@@ -27,3 +27,8 @@ name = "core_clk"
 modes = ["func"]
 period_ns = 0.938
 uncertainty_ns = [0.008, 0.030]
+
+# Outline frozen at RTL freeze: 35.10 x 168 um, at 57% starting utilization after the scan swap.
+[[goal]]
+figure = "die_area_um2"
+max = 5900.0

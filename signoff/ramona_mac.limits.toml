@@ -100,3 +100,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 56.0
+
+# Outline frozen at RTL freeze: 431.12 x 224.1 um, from tiles sized at 57% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 96620.0
