@@ -42,6 +42,11 @@ proc by_x {iterms} {
     return [lsort -command {apply {{a b} {expr {[lindex [pin_xy $a] 0] < [lindex [pin_xy $b] 0] ? -1 : 1}}}} $iterms]
 }
 
+proc place_at {inst x y} {
+    global dbu
+    $inst setLocation [expr {round($x * $dbu / 54) * 54}] [expr {round($y * $dbu / 270) * 270}]
+}
+
 # Floorplan
 set tiles {}
 foreach iterm [[$block findNet core_clk] getITerms] {
@@ -86,8 +91,11 @@ foreach iterm [[$block findNet core_clk] getITerms] {
         continue
     }
 
-    # The builder moves each gate to the middle of its flops, so gates are
-    # sorted by where their flops are.
+    # The builder moves each gate to the middle of its flops. Placement can
+    # leave a gate far from them: in full-6 the drain's chain 6 gate stood
+    # 145 um west of its flops, took the south band's western buffer, and
+    # came out 31 ps later than its neighbours at SS and FF. So each gate
+    # moves to its flops here, and is grouped and fed from there.
     lappend all_gates $iterm
     set loads {}
     foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
@@ -97,6 +105,7 @@ foreach iterm [[$block findNet core_clk] getITerms] {
     set sum_y 0
     foreach load $loads { set sum_y [expr {$sum_y + [lindex [pin_xy $load] 1]}] }
     set y [expr {$sum_y / [llength $loads]}]
+    place_at [$iterm getInst] $x $y
     if {$x < $tile_left} {
         lappend gates(west) $iterm
     } elseif {$y > ($tile_bottom + $tile_top) / 2} {
@@ -234,11 +243,6 @@ proc sink_span {iterms} {
     set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set centre_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     return [list [expr {max($width, $height)}] [expr {$width >= $height ? 0 : 1}] $centre_x $centre_y]
-}
-
-proc place_at {inst x y} {
-    global dbu
-    $inst setLocation [expr {round($x * $dbu / 54) * 54}] [expr {round($y * $dbu / 270) * 270}]
 }
 
 set wide_leaves {}
