@@ -38,7 +38,12 @@ if {![info exists ::scan_en_free]} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# write_timing_model would count the clock drivers into every arc of the
+# block's views, so the session that writes them sets timing_model_views.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::timing_model_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk}]
+}
 set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -72,20 +77,24 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Scan ports
 # Chains 0 to 18 run on core_clk and chain 19 on fabric_clk. The tester uses
-# them only in shift mode. Here they get 300 ps outside the block in and
-# 200 ps out, which leaves about 300 ps and 180 ps to cross the north band to
-# the farthest tile within the tile's budgets (600 ps in, 380 ps out).
+# them only in shift mode, so their functional budget is the project's own.
+# The inputs enter on the east edge, and chain 0 crosses the whole north band
+# to tile 0, about 400 um. With 300 ps outside the block that crossing and
+# the tile's input path missed by 6 ps in flat timing (full-6), so the inputs
+# get 250 ps outside, which leaves 350 ps to the tile's pin within its 600 ps
+# budget. The outputs get 200 ps, which leaves 180 ps from the farthest
+# tile's pin within its 380 ps.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]
     scan_in[17] scan_in[18]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
     scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]
     scan_out[16] scan_out[17] scan_out[18]}]
-set_input_delay {*}$core -max 300 $core_scan_in
+set_input_delay {*}$core -max 250 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 200 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$fabric -max 300 [get_ports {scan_in[19]}]
+set_input_delay {*}$fabric -max 250 [get_ports {scan_in[19]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$fabric -max 200 [get_ports {scan_out[19]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]

@@ -686,6 +686,14 @@ their scan versions with the scan enable on ``scan_en``, and after global
 placement the chains are stitched by location. In the RTL, ``scan_out`` is
 tied low.
 
+The tester drives the scan ports in the ``shift`` mode only, with 3 ns each
+way. In the ``func`` mode they still need a budget so that no port is left
+unconstrained, and ours is 250 ps outside the block for ``scan_in`` and
+200 ps for ``scan_out``. Chains 0 and 1 enter on the east edge and cross the
+whole north band, about 400 um, to tile 0, whose own budget on ``scan_in`` is
+600 ps. The first budget of 300 ps left that crossing 300 ps, and flat timing
+of run full-6 missed it by 6.4 ps, so the crossing now has 350 ps.
+
 RTL freeze
 ----------
 

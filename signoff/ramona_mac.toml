@@ -39,7 +39,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["scan_in*", "scan_en"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.250]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
