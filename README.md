@@ -11,9 +11,19 @@ against an expected value; a mismatch retires the column for good and raises
 streams, the descriptor scoreboard, seven SRAM macros and an AHB-Lite register
 slave on its own clock.
 
-![Top level after detailed route and its ECO stage, run full-6: eight tiles, the spine of SRAMs, the north and south bands and the west zone; M4 in cyan, M6 in red, M7 in green](doc/images/ramona_mac_routed.png)
+![Routed top level, run full-6](doc/images/ramona_mac_routed.png)
 
-The tile `mac_tile` after detailed route, runs full-5 and full-6 (M4 and M6; both give the same picture): ![mac_tile routed, runs full-5 and full-6](doc/images/mac_tile_routed.png)
+*The top level of run full-6 after its ECO stage, drawn from its final DEF by
+`scripts/layout_picture.py`. It shows tiles 0 to 7, the spine's SRAMs (A0 and
+A1 activation banks, W0 and W1 weight banks, O0 and O1 output FIFO), the
+pattern store P, the north and south bands and the west zone. Placed cells are
+grey, M6 wires blue and M7 wires green.*
+
+![Routed tile, run full-6](doc/images/mac_tile_routed.png)
+
+*The tile `mac_tile` of run full-6, drawn the same way. Its eight lanes are
+shaded blue and green in turn, the test wrapper is orange, signal pins are red
+and M6 wires blue.*
 
 The design is **not signed off**. The tile `mac_tile` passes the full
 sign-off run on its routed layout (SIGNOFF PASS in tile-signoff-1, and in
