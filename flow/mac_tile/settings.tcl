@@ -13,8 +13,10 @@ set layer_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15}
 
 # Repair after global route
 set route_setup_margin 5
+set route_hold_setup_margin 0
 
 # ECO
 set eco_setup_margin 5
 set eco_slew_margin 0
 set eco_hold_margin 3
+set eco_swap_margin 3

@@ -30,6 +30,13 @@ if {$unplaced == 0} {
 # (top-route-5), and extraction gave back less than that.
 set route_setup_margin 40
 
+# Hold repair keeps 20 ps of setup on every path it delays. With none, in
+# full-6 it put a 130 ps delay cell on out_ready's shared wire, which the
+# out_data enables needed for hold, and took the slot counter's path with it,
+# which then missed setup by 16 ps once routed. Kept from that path, the
+# delay goes on the enables' own branch.
+set route_hold_setup_margin 20
+
 # ECO
 # Flat timing read hold from the tiles' drains into u_drain 6 ps worse than
 # the top did (-3.4 ps at FF in full-3, after a repair with 3 ps of margin),
@@ -42,3 +49,6 @@ set route_setup_margin 40
 set eco_setup_margin 12
 set eco_slew_margin 10
 set eco_hold_margin 8
+
+# Threshold swaps after the ECO's route keep 3 ps in hand at SS and FF.
+set eco_swap_margin 3

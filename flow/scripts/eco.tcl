@@ -14,12 +14,83 @@ unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set reports $::env(BUILD_DIR)/reports
 set block [ord::get_db_block]
 
+# Worst slack in ps of the paths that the arguments select, in any group
+proc worst_slack {side corner args} {
+    set worst inf
+    foreach path [find_timing_paths -path_delay $side -scenes $corner {*}$args] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+# The next slower threshold flavor of a cell (SLVT, LVT, RVT), if the flow
+# may use it
+proc slower_cell {name} {
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> base flavor]} { return "" }
+    set slower $base[dict get {SL L L R} $flavor]
+    foreach pattern $::env(DONT_USE) {
+        if {[string match $pattern $slower]} { return "" }
+    }
+    if {![llength [get_lib_cells -quiet */$slower]]} { return "" }
+    return $slower
+}
+
+# Hold by threshold swaps: along each path that misses at FF, from its
+# endpoint back, each logic cell takes the slower flavor if that helps the
+# endpoint and leaves every path through the cell the setup margin at SS.
+# Paths and pins are kept by name, since a swap invalidates the timer's
+# objects.
+proc swap_for_hold {hold_margin setup_margin} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $hold_margin] {
+        set start [get_property $path startpoint]
+        set launch [expr {[$start is_top_level_port] ? "" : [get_full_name [$start instance]]}]
+        set outputs {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+                lappend outputs [get_full_name $pin]
+            }
+        }
+        lappend misses [list [get_full_name [get_property $path endpoint]] $launch $outputs]
+    }
+    puts "ECO: [llength $misses] endpoints under the hold margin at FF"
+    set swapped 0
+    foreach miss $misses {
+        lassign $miss endpoint launch outputs
+        set slack [worst_slack min FF -to [sta::find_pin $endpoint]]
+        foreach output [lreverse $outputs] {
+            if {$slack >= $hold_margin} break
+            set inst [[sta::find_pin $output] instance]
+            set name [get_full_name $inst]
+            if {$name eq $launch} continue
+            set cell [get_name [get_property $inst liberty_cell]]
+            set slower [slower_cell $cell]
+            if {$slower eq ""} continue
+            replace_cell $name $slower
+            set new_slack [worst_slack min FF -to [sta::find_pin $endpoint]]
+            set setup [worst_slack max SS -through [sta::find_pin $output]]
+            if {$new_slack <= $slack || $setup < $setup_margin} {
+                replace_cell $name $cell
+                puts [format "ECO: %s kept as %s (hold %.1f ps with %s, setup %.1f ps)" $name $cell $new_slack $slower $setup]
+                continue
+            }
+            puts [format "ECO: %s to %s, hold at %s %.1f to %.1f ps" $name $slower $endpoint $slack $new_slack]
+            set slack $new_slack
+            incr swapped
+        }
+    }
+    puts "ECO: $swapped cells swapped to a slower flavor for hold"
+}
+
 # Extracted parasitics
 # Extraction drops the router's patches from the database it runs on, so it
 # runs in a session of its own and this one reads its SPEF.
-exec openroad -exit -no_init -threads [ord::thread_count] flow/scripts/extract.tcl >@ stdout 2>@ stderr
+exec env EXTRACT_DB=route openroad -exit -no_init -threads [ord::thread_count] flow/scripts/extract.tcl \
+    >@ stdout 2>@ stderr
 foreach corner $corners {
-    read_spef -corner $corner $::env(BUILD_DIR)/eco_route.spef
+    read_spef -corner $corner $::env(BUILD_DIR)/route.spef
 }
 report_slack $reports/eco_before.rpt $corners
 
@@ -41,19 +112,32 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # Hold repair
-# repair_timing leaves a few endpoints in each round (RSZ-0064). Those get a
-# delay cell in front of the failing pin, which is what the repair would
-# have put there.
+# repair_timing leaves a few endpoints in each round (RSZ-0064). Each gets
+# the smallest delay cell in front of its pin that meets hold and keeps
+# setup at SS, since an HB4 costs 130 ps there (the slot counter's path in
+# full-6 carried one and missed setup by 16 ps).
 set hold_margin $eco_hold_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin 5
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set added 0
+set endpoints {}
 foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 200 -endpoint_path_count 1 \
         -slack_max $hold_margin] {
     set pin [get_property $path endpoint]
     if {[get_property $pin direction] ne "input" || [$pin is_top_level_port]} continue
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
-        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    lappend endpoints [get_full_name $pin]
+}
+foreach endpoint $endpoints {
+    set name eco_hold_$added
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [sta::find_pin $endpoint] -buffer_name $name \
+        -net_name eco_hold_net_$added
     incr added
+    foreach cell $delay_cells {
+        replace_cell $name $cell
+        set hold [worst_slack min FF -to [sta::find_pin $endpoint]]
+        if {$hold >= 0 && [worst_slack max SS -to [sta::find_pin $endpoint]] >= 0} break
+    }
+    puts [format "ECO: %s in front of %s, hold %.1f ps" $cell $endpoint $hold]
 }
 puts "ECO: $added delay cells in front of endpoints left by repair_timing"
 
@@ -125,4 +209,34 @@ foreach net [$block getNets] {
 }
 puts "ECO: wires of $unrouted nets removed; each is routed again from its guide"
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+
+# Threshold swaps on the routed wires
+# The reroute took up to 30 ps of setup and 9 ps of hold from endpoints that
+# the repair above had left clean (eco-3). So the routed database is
+# extracted once more, and an endpoint that still misses is repaired on those
+# wires by threshold swaps alone. A swap keeps the cell's footprint and pins,
+# so no net is routed again and the extraction stays valid. Setup swaps to
+# faster cells, hold to slower ones where setup allows, in up to three
+# rounds, since each can cost the other a few ps.
+write_db $::env(BUILD_DIR)/eco_route.odb
+exec env EXTRACT_DB=eco_route openroad -exit -no_init -threads [ord::thread_count] flow/scripts/extract.tcl \
+    >@ stdout 2>@ stderr
+foreach corner $corners {
+    read_spef -corner $corner $::env(BUILD_DIR)/eco_route.spef
+}
+report_slack $reports/eco_routed.rpt $corners
+global_route -start_incremental
+foreach round {1 2 3} {
+    set setup [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]
+    set hold [expr {[sta::worst_slack_scene [sta::find_scene FF] min] * 1e12}]
+    puts [format "ECO swaps, round %d: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $round $setup $hold]
+    if {$setup >= $eco_swap_margin && $hold >= $eco_swap_margin} break
+    if {$setup < $eco_swap_margin} {
+        repair_timing -setup -sequence vt_swap -setup_margin $eco_swap_margin
+    }
+    swap_for_hold $eco_swap_margin $eco_swap_margin
+}
+report_slack $reports/eco_swapped.rpt $corners
+global_route -end_incremental
 write_db $::env(BUILD_DIR)/eco.odb
+file delete $::env(BUILD_DIR)/eco_route.odb

@@ -34,7 +34,7 @@ repair_timing -setup -setup_margin $route_setup_margin
 # Hold keeps 10 ps here, about 3 ps of which the extracted layout loses. The
 # rest is left for flat timing at the top, which can read in-tile hold a few
 # ps worse than the tile's own views do.
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin $route_hold_setup_margin
 global_route -start_incremental
 join_fences
 
