@@ -12,7 +12,8 @@ CHECK_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_TILE_NETLIST) $(CH
 CHECK_STA = TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) TILE_SPEF=$(CHECK_TILE_SPEF) \
 	sta -no_splash -exit -threads $(CHECK_THREADS)
 
-.PHONY: flat-timing clock-insertion slvt-share flat-timing-rejects clock-insertion-rejects slvt-share-rejects
+.PHONY: flat-timing clock-insertion port-registers slvt-share flat-timing-rejects clock-insertion-rejects \
+	port-registers-rejects slvt-share-rejects
 
 # $(1) command, $(2) report name
 # A run passes only if it exits 0 with a PASS line last.
@@ -45,6 +46,16 @@ clock-insertion: $(CHECK_INPUTS)
 	done; \
 	exit $$status
 
+# Port registers
+port-registers: $(CHECK_INPUTS)
+	@mkdir -p $(CHECK_REPORTS)
+	@status=0; \
+	for corner in SS FF; do \
+		$(call check_run,MODE=func CORNER=$$corner TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+			$(CHECK_STA) scripts/port_registers.tcl,port_registers_$$corner); \
+	done; \
+	exit $$status
+
 # SLVT share
 slvt-share: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
 	@mkdir -p $(CHECK_REPORTS)
@@ -73,6 +84,19 @@ clock-insertion-rejects: $(CHECK_INPUTS)
 	MODE=func CORNER=SS TILE_NETLIST=$(CHECK_TESTS)/mac_tile_slow_clock_buffers.v $(CHECK_STA) scripts/clock_insertion.tcl \
 		> $(CHECK_TESTS)/clock_insertion_slow_buffers.log 2>&1; test $$? -eq 1
 	tail -1 $(CHECK_TESTS)/clock_insertion_slow_buffers.log | grep -E '^FAIL clock insertion SS: .*(insertion delay|skew) [0-9.]+ ps over'
+
+# The north band's register branch gets a delay cell for its buffer, so the
+# input registers there arrive far later than the mean.
+port-registers-rejects: $(CHECK_INPUTS)
+	@mkdir -p $(CHECK_TESTS)
+	sed 's/^\( *\)BUFx16f_ASAP7_75t_L core_clk_north_regs_buffer /\1HB4xp67_ASAP7_75t_R core_clk_north_regs_buffer /' \
+		$(CHECK_TOP_NETLIST) > $(CHECK_TESTS)/ramona_mac_slow_north_registers.v
+	! cmp -s $(CHECK_TOP_NETLIST) $(CHECK_TESTS)/ramona_mac_slow_north_registers.v
+	MODE=func CORNER=SS TOP_NETLIST=$(CHECK_TESTS)/ramona_mac_slow_north_registers.v TOP_SPEF=$(CHECK_TOP_SPEF) \
+		TILE_SPEF=$(CHECK_TILE_SPEF) TILE_NETLIST=$(CHECK_TILE_NETLIST) \
+		sta -no_splash -exit -threads $(CHECK_THREADS) scripts/port_registers.tcl \
+		> $(CHECK_TESTS)/port_registers_slow_north.log 2>&1; test $$? -eq 1
+	tail -1 $(CHECK_TESTS)/port_registers_slow_north.log | grep -E '^FAIL port registers SS: [0-9.]+ ps from the mean'
 
 slvt-share-rejects: $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
 	@mkdir -p $(CHECK_TESTS)

@@ -67,6 +67,8 @@ queue_pids="$queue_pids $!"
     queued flat_timing_rejects make_built flat-timing-rejects
     queued clock_insertion make_built clock-insertion
     queued clock_insertion_rejects make_built clock-insertion-rejects
+    queued port_registers make_built port-registers
+    queued port_registers_rejects make_built port-registers-rejects
     queued slvt_share make_built slvt-share
     queued slvt_share_rejects make_built slvt-share-rejects
     queued floorplan make_built check-floorplan check-floorplan-top
@@ -84,11 +86,12 @@ result() {
         "after $(cat "$log_dir/$name.seconds" 2>/dev/null || echo '?') s"
     test "$(cat "$log_dir/$name.rc" 2>/dev/null)" = 0
 }
-for name in scan_shift_tile scan_shift_top four_state_reset flat_timing clock_insertion slvt_share floorplan; do
+for name in scan_shift_tile scan_shift_top four_state_reset flat_timing clock_insertion port_registers slvt_share \
+        floorplan; do
     step_pending $name result $name
 done
 for name in scan_shift_tile_rejects scan_shift_top_rejects four_state_reset_rejects flat_timing_rejects \
-        clock_insertion_rejects slvt_share_rejects floorplan_rejects; do
+        clock_insertion_rejects port_registers_rejects slvt_share_rejects floorplan_rejects; do
     step $name result $name
 done
 
