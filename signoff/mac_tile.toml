@@ -81,3 +81,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are put in by the project's own scripts after synthesis"
+
+# A fault in the tile that the top's online test must catch
+[[fault]]
+name = "drain_stuck_column7"
+patch = "tests/cases/faults/drain_stuck_column7.patch"
+fails = "bench:run/test=workload"

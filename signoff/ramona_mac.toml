@@ -105,3 +105,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are put in by the project's own scripts after synthesis"
+
+# Faults of this design that the bench must catch
+[[fault]]
+name = "drain_stuck_column7"
+patch = "tests/cases/faults/drain_stuck_column7.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+name = "context_tag_ignores_map"
+patch = "tests/cases/faults/context_tag_ignores_map.patch"
+fails = "bench:run/test=map_latency"
+
+[[fault]]
+name = "write_ack_lost_in_core_reset"
+patch = "tests/cases/faults/write_ack_lost_in_core_reset.patch"
+fails = "bench:run/test=core_reset"

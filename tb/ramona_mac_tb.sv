@@ -148,6 +148,9 @@ module ramona_mac_tb;
   logic [31:0] noise;
   int unsigned desc_stalls;
   int unsigned out_stalls;
+  int unsigned fault_low_cycles;
+  bit          watching;
+  int unsigned tests_seen;
   int unsigned reset_exit;
   int unsigned desc_cycle  [DESC_MAX];
   int unsigned beat_cycle  [BEAT_MAX];
@@ -222,6 +225,7 @@ module ramona_mac_tb;
         fail("result word withdrawn or changed while out_ready was low");
       end
       if (fault_mode == FAULT_LOW && safety_fault !== 1'b0) fail("safety_fault is high");
+      if (safety_fault === 1'b0) fault_low_cycles++;
       if (fault_mode == FAULT_HIGH && safety_fault !== 1'b1) fail("safety_fault fell");
     end
 
@@ -629,19 +633,89 @@ module ramona_mac_tb;
     end
   endtask
 
+  // Test slots seen from the AHB side while a play runs. The column is the spare
+  // while the test runs, and the verdict comes from TEST_PASS and FAULT once it ends.
+  task automatic watch_tests(input int s, input string what);
+    logic [31:0] status;
+    logic [31:0] passed;
+    logic [31:0] passed_before;
+    int unsigned seen_at;
+    int          column;
+    bit          running;
+    running = 1'b0;
+    column = 0;
+    seen_at = 0;
+    tests_seen = 0;
+    reg_read(REG_TEST_PASS, passed_before);
+    while (watching || running) begin
+      reg_read(REG_STATUS, status);
+      if ((status & STATUS_TEST_RUNNING) != 0) begin
+        if (!running) begin
+          running = 1'b1;
+          column = int'(status[7:5]);
+          seen_at = core_cycle - segment_origin[s];
+        end
+      end else if (running) begin
+        running = 1'b0;
+        tests_seen++;
+        reg_read(REG_TEST_PASS, passed);
+        if ((status & STATUS_FAULT) != 0) begin
+          $display("workload: %s test %0d on physical column %0d, seen running in cycle %0d: fail, fault record column %0d",
+                   what, tests_seen, column, seen_at, int'(status[4:2]));
+        end else if (passed == passed_before + 32'(tests_seen)) begin
+          $display("workload: %s test %0d on physical column %0d, seen running in cycle %0d: pass, spare column now %0d",
+                   what, tests_seen, column, seen_at, int'(status[7:5]));
+        end else begin
+          fail($sformatf("%s: test %0d on column %0d ended with TEST_PASS %0d and no fault", what, tests_seen, column, passed));
+        end
+      end
+    end
+  endtask
+
+  task automatic report_play(input int s, input string what);
+    int          first;
+    int          last;
+    logic [31:0] count;
+    logic [31:0] span;
+    first = segment_expect(s - 1);
+    last = segment_expect(s) - 1;
+    fabric_wait(20);
+    reg_read(REG_STEP_COUNT, count);
+    reg_read(REG_STEP_SPAN, span);
+    if (span == 0) fail($sformatf("%s: STEP_SPAN is zero", what));
+    $display("workload: %s: %0d result words equal to the model, first in cycle %0d and last in cycle %0d from the origin",
+             what, last - first + 1, out_cycle[first] - segment_origin[s], out_cycle[last] - segment_origin[s]);
+    $display("workload: %s: %0d steps in %0d cycles, %.3f MACs per cycle", what, count, span,
+             56.0 * real'(count) / real'(span));
+  endtask
+
   // Runs
 
   task automatic run_workload();
     logic [31:0] count;
     logic [31:0] span;
+    int unsigned low_before;
+    int unsigned cycle_before;
+    int          same;
     open_case("workload");
     power_on();
     play(0, 2000);
     enable_tests(signature(0));
+    $display("workload: expected signature %h", signature(0));
+    low_before = fault_low_cycles;
+    cycle_before = core_cycle;
 
     // With test slots
     reg_write(REG_PERF_CLEAR, 32'h1);
-    play(1, 40000);
+    watching = 1'b1;
+    fork
+      begin
+        play(1, 40000);
+        watching = 1'b0;
+      end
+      watch_tests(1, "with slots");
+    join
+    if (tests_seen != meta[6]) fail($sformatf("%0d tests seen in the layer, expected %0d", tests_seen, meta[6]));
     reg_wait(REG_TEST_PASS, '1, meta[6], 2000, "online tests in the layer");
     reg_check(REG_TEST_SKIP, '1, 32'h0, "no test slot skipped");
     fabric_wait(20);
@@ -651,18 +725,36 @@ module ramona_mac_tb;
     $display("FIGURE macs_per_cycle %.3f", 56.0 * real'(count) / real'(span));
     if (count != meta[7]) fail($sformatf("STEP_COUNT %0d, expected %0d", count, meta[7]));
     if (span != count) fail($sformatf("steps did not issue in every cycle, STEP_SPAN %0d for %0d steps", span, count));
+    report_play(1, "with slots");
     save_play(1);
 
     // Without
     reg_write(REG_PERF_CLEAR, 32'h1);
     rewind(1);
     clear_slots = 1'b1;
-    play(1, 40000);
+    watching = 1'b1;
+    fork
+      begin
+        play(1, 40000);
+        watching = 1'b0;
+      end
+      watch_tests(1, "without slots");
+    join
     clear_slots = 1'b0;
+    if (tests_seen != 0) fail($sformatf("%0d tests seen in the layer without test slots", tests_seen));
+    same = 0;
+    for (int i = segment_expect(0); i < segment_expect(1); i++) begin
+      if (out_cycle[i] - segment_origin[1] == first_play[i]) same++;
+    end
+    $display("workload: without slots: %0d of %0d result words in the same cycle as with slots",
+             same, segment_expect(1) - segment_expect(0));
     compare_play(1, "layer without test slots");
+    report_play(1, "without slots");
     check_steps(1, 1'b1, "layer without test slots");
     check_counts(int'(meta[6]), 0, "after the layer without test slots");
     reg_check(REG_STATUS, STATUS_ALL, spare_status(7 + int'(meta[6])) | STATUS_SIG_VALID, "STATUS after the layer");
+    $display("workload: safety_fault low in %0d of %0d cycles of both plays", fault_low_cycles - low_before,
+             core_cycle - cycle_before);
   endtask
 
   task automatic run_same_context();
@@ -1021,6 +1113,13 @@ module ramona_mac_tb;
   task automatic run_column_guard();
     int unsigned waited;
     open_case("column_guard");
+
+    // The last pattern word must compact. Its flags stay on the tile pins after the test, so
+    // a tile that took them without test_sel would keep folding until its signature is read.
+    if (desc_mem[0][63:0] !== {46'h0, 2'd2, 8'd255, 8'd0} || beat_mem[255][77] !== 1'b1) begin
+      fail("column_guard case: the pattern set at address 0 does not compact in its last word");
+    end
+
     power_on();
     play(0, 2000);
     enable_tests(signature(0));
@@ -1040,8 +1139,20 @@ module ramona_mac_tb;
     reg_wait(REG_TEST_PASS, '1, 32'h2, 2000, "test on column 0");
     waited = out_cycle[meta[7]] - desc_cycle[meta[6]];
     if (waited >= 256) fail($sformatf("op restarting a context waited %0d cycles for the test", waited));
-    check_counts(2, 1, "end of the column guard run");
+    check_counts(2, 1, "after the test on column 0");
     reg_check(REG_STATUS, STATUS_SPARE, spare_status(1), "spare column 1");
+
+    // The same again under every later map
+    for (int column = 1; column < 7; column++) begin
+      rewind(3);
+      play(3, 4000);
+      reg_wait(REG_TEST_PASS, '1, 32'(column + 2), 2000, $sformatf("test on column %0d", column));
+      waited = out_cycle[meta[7]] - desc_cycle[meta[6]];
+      if (waited >= 256) fail($sformatf("op restarting a context beside the test on column %0d waited %0d cycles",
+                                        column, waited));
+    end
+    check_counts(8, 1, "end of the column guard run");
+    reg_check(REG_STATUS, STATUS_SPARE, spare_status(7), "spare column 7 after every column passed");
   endtask
 
   task automatic run_preload();
@@ -1096,6 +1207,9 @@ module ramona_mac_tb;
     noise = 32'h1F2E_3D4C;
     desc_stalls = 0;
     out_stalls = 0;
+    fault_low_cycles = 0;
+    watching = 1'b0;
+    tests_seen = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "none";
