@@ -1,0 +1,103 @@
+test-slot-1: the reference layer with four test slots and with none
+=====================================================================
+
+The bench's ``workload`` run plays the reference layer twice. The first play
+carries four test-slot ops, and in the second the bench clears the test-slot
+flag of every op. Every result word of both plays is compared with the model,
+and every word of the second play must leave in the same cycle, counted from
+the play's origin, as in the first. The origin is the core cycle in which the
+bench releases the play's descriptors and beats. While each play runs, the
+bench reads ``STATUS`` and ``TEST_PASS`` over AHB to see which column each
+test takes and how it ends. It samples ``safety_fault`` in every core cycle.
+
+The RTL figures come from the bench check of
+``signoff run signoff/ramona_mac.toml --only lock,design,bench,coverage,mutants -j 3``
+on commit 80d6708 with uncommitted bench changes (the prints and checks
+described here), the second run of function-1. The gate-level figures come
+from the same bench run on full-6's final netlist (commit 6f5f71f). It was
+built by hand from the flattened netlist, cell models and Verilator command
+that full-6's gatesim check left, with the new bench in place of the old, and
+run from a random start (seed 1) and from all ones as that check runs it.
+This is not a sign-off run. The table was made by
+``scripts/test_slot_record.py`` from these three ``workload`` logs, and it
+can be made again from a release run's ``bench/run.test=workload.log`` and
+``gatesim/*/run.test=workload.*.log``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RTL
+     - final netlist, random start
+     - final netlist, all ones
+   * - result words compared in each play
+     - 2,275
+     - 2,275
+     - 2,275
+   * - first and last result cycle, with slots
+     - 170, 19,928
+     - 170, 19,928
+     - 170, 19,928
+   * - first and last result cycle, without slots
+     - 170, 19,928
+     - 170, 19,928
+     - 170, 19,928
+   * - words equal to the model in both plays
+     - all
+     - all
+     - all
+   * - words in the same cycle in both plays
+     - 2,275 of 2,275
+     - 2,275 of 2,275
+     - 2,275 of 2,275
+   * - MACs per cycle, with and without slots
+     - 56.000 and 56.000 (19,767 steps in 19,767 cycles)
+     - 56.000 and 56.000
+     - 56.000 and 56.000
+   * - physical columns tested, in order
+     - 7, 0, 1, 2
+     - 7, 0, 1, 2
+     - 7, 0, 1, 2
+   * - verdicts
+     - pass, pass, pass, pass
+     - pass, pass, pass, pass
+     - pass, pass, pass, pass
+   * - core cycles with ``safety_fault`` low
+     - 40,320 of 40,320
+     - 40,320 of 40,320
+     - 40,320 of 40,320
+
+The four tests were first seen running in cycles 1,662, 5,671, 9,658 and
+13,656 of the first play. These are the first ``STATUS`` reads that showed
+``TEST_RUNNING``, so they trail each start by the mirror's delay and the
+time between reads. No test ran
+in the second play. Each pass moved the spare on by one, and ``STATUS``
+read spare column 3 with no fault after the layer.
+
+The bench cannot see a column's signature, because the MISR only reaches the
+sequencer's compare. A pass means that the column's signature was equal to
+the expected 0xee8cd1f18eb5f413, which the model computed for the workload's
+pattern set. That the online test finds a faulty column is shown by the fault
+``drain_stuck_column7`` in the sign-off configuration. With bit 77 of column
+7's drain register stuck at 1, the first test fails and ``safety_fault``
+rises, while every result word stays correct.
+
+Sign-off's own gate-level results, from full-6's gatesim check, ran the
+bench as it was at 6f5f71f, before these prints. Its ``workload`` run passed
+on the synthesized and the final netlist from three random starts and from
+all ones. Besides the simulator's own lines, each of those eight logs
+prints only::
+
+    FIGURE macs_per_cycle 56.000
+    workload: 2275 results checked in 40919 cycles
+    BENCH PASS
+
+A pass of that bench still means that all 2,275 words matched the model in
+both plays and left in the same cycles. It also means that four tests passed
+with none skipped, that steps issued in every cycle of both plays, and that
+``safety_fault`` stayed low. Those logs cannot give the cycles, the tested
+columns or the verdict of each test, and ``scripts/test_slot_record.py``
+rejects them for that reason. The repeat on the final netlist above
+covers only the final netlist, from two starts. The synthesized netlist and
+the other two random starts have not been run with this bench, and are left
+to sign-off's next gatesim run.
