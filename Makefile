@@ -183,6 +183,7 @@ include flow/scan_top.mk
 
 # Flat timing, clock insertion and SLVT share across both levels
 include flow/checks.mk
+include flow/handoff.mk
 
 # Full sign-off
 # Builds both levels to GDS, then runs the sign-off command at both levels
@@ -199,7 +200,7 @@ build/signoff/mac_tile.rc: build/mac_tile/final.gds $(TILE_FINAL_VIEWS)
 .PHONY: signoff signoff-tile
 signoff-tile: build/signoff/mac_tile.rc
 
-signoff: build/signoff/mac_tile.rc build/ramona_mac/final.gds
+signoff: build/signoff/mac_tile.rc build/ramona_mac/final.gds handoff
 	SIGNOFF_CORES=$(SIGNOFF_CORES) bash scripts/signoff.sh
 
 # Checks run on every landing
