@@ -45,7 +45,7 @@ miss flat timing on the same two endpoints (see Status and
 | core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +25.3 ps; top -15.7 ps on 1 endpoint (`out_ready` to `u_packer/slot_count[0]`) in its sign-off run; flat timing across both levels -6.5 ps | full-6 (6f5f71f) |
 | hold at FF | >= 0 | tile +6.9 ps; top -1.0 ps on 1 endpoint (`u_drain` chain 7 into chain 6) in its sign-off run and in flat timing | full-6 |
 | sustained throughput, test slots included | >= 56 MACs per cycle | 56.000 | bench `workload`, 55330bc |
-| results with four test slots against none | same words, same cycles | equal over 2,275 words | bench `workload`, 55330bc |
+| results with four test slots against none | same words, same cycles | equal over 2,275 words in the same cycles, columns 7, 0, 1 and 2 tested and passed, `safety_fault` low, on RTL and on full-6's final netlist | test-slot-1 |
 | back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 55330bc |
 | activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 55330bc |
 | clock insertion delay from the `core_clk` pin | <= 595 ps | 567.7 ps at SS and 368.3 ps at FF over all sinks of both levels (`scripts/clock_insertion.tcl`; full-3 had 621.3 ps at SS) | full-6 |
@@ -56,8 +56,8 @@ miss flat timing on the same two endpoints (see Status and
 | tile starting utilization | 57% | 56.9% after the scan swap, 64.2% routed | tile-route-1 |
 | tile cells (estimate 26,000) | size limit 52,000 x 1.5 | 22,353 after synthesis | tile-signoff-1 |
 | top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,972 after synthesis (sign-off size check passes) | full-6 |
-| RTL line and branch coverage | >= 90% | 99.0% lines, 98.6% branches | signoff coverage, function-1 |
-| mutants caught | 85% of 30, 70% of 20 control | pass, 4 survivors listed in runs/ | signoff mutants, function-1 |
+| RTL line and branch coverage | >= 90% | 99.1% lines, 98.7% branches | signoff coverage, function-1 |
+| mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20 control; 3 survivors, each with its reason in function-1 | signoff mutants, function-1 |
 
 Figures come from the runs named, which are recorded in `runs/` (table in
 `runs/index.rst`, sign-off figures in `runs/signoff.csv`).
@@ -93,14 +93,19 @@ once it is built, with the project's own checks (`scripts/signoff.sh`) beside
 that run:
 the scan shift simulation of every chain at both levels, the four-state reset
 simulation, flat timing across the hierarchy in `sta` for each mode and
-corner, clock insertion delay and skew over every sink of both levels, and
+corner, clock insertion delay and skew over every sink of both levels, the
+top's port registers against the mean of its registers at SS and FF, and
 the SLVT share of cells. Each own check also runs once on a bad input and
 must fail there. A miss that is still open stands in `signoff/pending`.
+`make signoff` also builds the hand-off views (`make handoff`): the GDS,
+abstract, netlist, SPEF, SDC per mode and Liberty at SS, TT and FF of both
+levels in `build/handoff/`, each read back once, with a manifest.
 
 Stages by level, each saving a database under `build/LEVEL/` and rerun only
 when the content of its inputs changes: `synth`, `floorplan`, `pdn`, `scan`,
 `global_place`, `place`, `stitch`, `cts`, `route`, `eco` (slew, setup and hold repair on the
-routed layout with extracted parasitics, then an incremental route) and
+routed layout with extracted parasitics, a route of every net from its
+guide, then threshold swaps judged on that route's own extraction) and
 `final` (for example
 `make build/mac_tile/cts.odb`), then `make mac_tile-gds`,
 `mac_tile-views-final` and `ramona_mac-gds`. The top is built on the routed
@@ -119,7 +124,7 @@ tile's abstract and views, and `make bumps` rewrites the top's IR feed points
 | `constraints/` | SDC by level and mode (`func`, `shift`), and the flow's variant |
 | `flow/` | ORFS synthesis settings and the project's OpenROAD stages |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's |
-| `scripts/` | CI and sign-off runners, own checks (floorplan, scan shift, flat timing, clock insertion, SLVT share, four-state reset), bump feed points, layout picture |
+| `scripts/` | CI and sign-off runners, own checks (floorplan, scan shift, flat timing, clock insertion, port registers, SLVT share, four-state reset), bump feed points, layout picture, cell table, hand-off manifest |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Status
