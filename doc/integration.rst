@@ -2,72 +2,169 @@ Ramona-MAC integration notes
 ============================
 
 Ramona-MAC is delivered as one hard macro, ``ramona_mac``, for the ASAP7 kit.
-Inside it are eight placements of the hardened tile ``mac_tile`` and seven
-SRAM macros from the kit (four ``fakeram_256x64`` and three
-``fakeram_256x128``). The block runs on ``core_clk`` at 1.066 GHz, with an
-AHB-Lite slave on ``fabric_clk`` at 400 MHz. The ports and registers are
-specified in *Ramona-MAC interface*, and the design in *Ramona-MAC
-specification*.
+It contains eight placements of the hardened tile ``mac_tile`` and seven SRAM
+macros from the kit (four ``fakeram_256x64`` and three ``fakeram_256x128``).
+The block runs on ``core_clk`` at 1.066 GHz, with an AHB-Lite slave on
+``fabric_clk`` at 400 MHz. The ports and registers are specified in
+*Ramona-MAC interface*, and the design in *Ramona-MAC specification*.
 
-The tile has passed the sign-off run on its routed layout (run
-tile-signoff-1). The top has not been signed off yet, so the figures given
-for it below are targets.
+The figures in these notes come from run full-6 (commit 6f5f71f), the latest
+complete build of both levels, unless another run is named. The tile passed
+sign-off in that run. The top has not been signed off, because it misses
+setup by 15.7 ps at SS and hold by 1.0 ps at FF on one endpoint each (see
+Open items). Since full-6 the top's clock tree has changed in the flow and
+the scan inputs' functional budget has been lowered from 300 ps to 250 ps,
+so a new build will give figures of its own.
 
 Views
 -----
 
-The Makefile of the repository builds the views under ``build/`` from a clean
-checkout with the installed tools. ``make mac_tile-gds mac_tile-views-final``
-gives the tile's GDS, DEF, netlist and SPEF as ``build/mac_tile/final.*`` and
-its abstract, Liberty, netlist and constraints in ``build/mac_tile/views_final/``.
-``make ramona_mac-gds`` gives the same ``final.*`` set for the top under
-``build/ramona_mac/``, and ``make signoff`` builds both and runs the sign-off.
+``make handoff`` writes the views of both levels into ``build/handoff/`` from
+their final databases, and ``make signoff`` runs it too. The file names are
+fixed, and the run name recorded in the manifest is given with ``RUN=``
+(``local`` by default).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 25 30
+   :widths: 16 27 27 30
 
    * - view
      - ``ramona_mac``
      - ``mac_tile``
      - notes
    * - GDS
-     - yes
-     - yes
-     - the top GDS contains the tiles
-   * - LEF
-     - yes
-     - yes
-     - abstracts with pins, obstructions and supply pins
-   * - Liberty
-     - no
-     - SS, TT and FF
-     - written from the routed tile, one corner per session
-   * - Verilog netlist
-     - yes
-     - yes
+     - ``ramona_mac.gds``
+     - ``mac_tile.gds``
+     - The top GDS contains the tiles. Its two ``fakeram`` cells are empty,
+       because the kit has no layout for them.
+   * - abstract LEF
+     - ``ramona_mac.lef``
+     - ``mac_tile.lef``
+     - pins, obstructions and supply pins
+   * - netlist
+     - ``ramona_mac.v``
+     - ``mac_tile.v``
      - with scan flip-flops and stitched chains
-   * - SDC
-     - ``func``, ``shift``
-     - ``func``, ``shift``
-     - one file per mode
    * - SPEF
-     - yes
-     - yes
+     - ``ramona_mac.spef``
+     - ``mac_tile.spef``
      - extracted from the routed layouts (ASAP7 has one set of extraction
        rules)
+   * - SDC
+     - ``ramona_mac_func.sdc``, ``ramona_mac_shift.sdc``
+     - ``mac_tile_func.sdc``, ``mac_tile_shift.sdc``
+     - one file per mode
+   * - Liberty
+     - ``ramona_mac_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``mac_tile_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models, one session per corner
+   * - model comparison
+     - ``ramona_mac_vs_flat.rpt``
+     -
+     - the top's Liberty against flat timing at SS and FF
+   * - manifest
+     - ``MANIFEST.csv``
+     -
+     - level, view, corner or mode, size, SHA-256, run, commit and tree state
+       of each file
 
-The SRAM views (LEF, Liberty, GDS) come from the ASAP7 platform and are not
-copied into the delivery. Only a typical Liberty view exists for them, so
-their timing is derated by 10% in every corner. A top netlist can be timed
-either with the tile Liberty or flat with the tile netlist and its SPEF.
+The top's Liberty is written by OpenROAD from the final database and SPEF,
+with the tile's Liberty of the same corner. The session leaves out the clock
+ports' driving cell, which would otherwise be counted into every arc. The
+abstract comes from the SS session. A top netlist can be timed either with
+the tile Liberty or flat, with the tile netlist and its SPEF read once for
+each ``u_tile`` instance.
+
+The SRAM views (LEF and Liberty) come from the ASAP7 platform and are not
+part of the hand-off. Only a typical Liberty view exists for them, so the
+constraints derate their timing by 10% in every corner. Both levels'
+constraints take the mean clock arrival of their registers from
+``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``, which the timing session
+must be able to read.
+
+Read-back
+~~~~~~~~~
+
+Each view is read back by the tool an integrator would use, and the manifest
+is written only after all of them have passed. Every read-back also fails on
+a view spoiled on purpose (``make handoff-rejects``). The hand-off was first
+made on a copy of full-6's build while the target was being added, so its
+manifest records commit f898b2b with a modified tree. It gave these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - read-back
+     - ``ramona_mac``
+     - ``mac_tile``
+   * - GDS in KLayout, against the LEF
+     - top cell ``ramona_mac``, 203 cells, 431.12 × 224.1 um, all 9 layers
+       of the LEF drawn
+     - top cell ``mac_tile``, 120 cells, 35.1 × 168.0 um, all 6 layers of
+       the LEF drawn
+   * - LEF and Liberty in OpenROAD, at SS, TT and FF
+     - 588 pins agree. 15 inputs have no arc, which are the unread
+       ``ahb_htrans[0]`` and ``desc_data[61:48]``.
+     - 466 pins agree
+   * - netlist, SPEF and both SDC files in OpenSTA at SS
+     - 38,831 cells, all linked (tiles by the hand-off's tile Liberty).
+       80 drivers have no parasitics and none of them has a load. Setup
+       -14.6 ps in ``func`` (``out_ready`` to ``u_packer/slot_count[0]``)
+       and +393.4 ps in ``shift``, hold +12.2 ps and +18.1 ps.
+     - 25,305 cells, all linked and annotated. Setup +25.3 ps in ``func``
+       and +5,771.8 ps in ``shift``, hold +14.8 ps and +28.1 ps.
+
+The timing read-back judges only that every check has constrained paths.
+Slack is judged by the flow and by sign-off.
+
+Limits of the top's timing model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The comparison in ``ramona_mac_vs_flat.rpt`` times the hand-off netlists and
+SPEF of both levels flat, with propagated clocks and without clock
+uncertainty, once with the constraints' 5% derates and once without. It
+samples 44 ports with 146 model arcs at SS and at FF, and every flat path
+has its arc. Without derates the input arcs of the functional ports agree
+with flat timing to 0.1 ps. The model has these limits, with the figures
+of the hand-off on full-6's databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 47 25
+
+   * - limit
+     - effect (flat timing with derates against the model)
+     - what to do
+   * - The arcs contain no derate and no clock uncertainty.
+     - At SS, setup at a functional input is up to 38.7 ps larger
+       (``out_ready``) and hold up to 38.5 ps larger (``desc_valid``).
+       Clock-to-output is up to 30.3 ps later (``safety_fault``). At FF the
+       same figures are 23.3, 21.5 and 18.7 ps.
+     - Apply the chip's derates and uncertainty to the model.
+   * - One clock-to-output arc serves as both min and max, and it carries
+       the late value.
+     - The earliest output arrival is up to 73.5 ps before the model's at
+       SS on a functional output (``out_valid``, 40.7 ps at FF), and
+       105.3 ps on ``scan_out[0]``.
+     - Check hold downstream of the outputs with the netlist and SPEF.
+   * - ``scan_en`` reaches every scan flip-flop.
+     - Setup is about 4.5 ns at SS (4.37 to 4.66 ns in the model, up to
+       4.97 ns flat with derates) and 3.1 to 3.4 ns at FF.
+     - Nothing. The 10 ns shift clock covers it.
+   * - Chains 0 to 15 run straight into the tiles, which the model takes
+       from the tile's Liberty.
+     - At ``scan_in[10]`` flat setup is 53.5 ps above the model at SS even
+       without derates, and 89.5 ps with them.
+     - Time the scan inputs flat if their budget is tightened.
 
 Pins and outline
 ----------------
 
 The outline is 431.12 × 224.1 um, about twice as wide as it is tall. It was
 set from synthesis at RTL freeze, and its bands were widened after the first
-global routes of the top (see the specification).
+global routes of the top (see *Ramona-MAC specification*, section
+Floorplan).
 
 .. list-table::
    :header-rows: 1
@@ -87,41 +184,102 @@ global routes of the top (see the specification).
      - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
 
 Signals route up to M7 inside the block. M8 and M9 carry the supplies
-``VDD`` and ``VSS``, with the block grid ending in M9 straps that the chip
-bumps connect to.
+``VDD`` and ``VSS``, and the block's supply pins are its M9 straps (see
+Power).
 
 Clocks
 ------
 
-``core_clk`` is the LPDDR5-8533 command clock (0.938 ns). The clock spine of
-the chip delivers it at the middle of the north edge and balances this block
+``core_clk`` is the LPDDR5-8533 command clock (0.938 ns). The chip's clock
+spine delivers it at the middle of the north edge and balances this block
 against its neighbours without adding delay. The block meets the spine with
-the following contract:
+the insertion delay and skew below, measured on full-6's final netlists and
+SPEF of both levels with ``scripts/clock_insertion.tcl``. A sink is a
+register clock pin or an SRAM clock pin, 36,345 in all (8,218 top registers,
+7 SRAM clock pins and 3,515 registers in each tile). Each sink takes the late
+arrival of the rising edge, with the 5% late derate and a
+``BUFx4_ASAP7_75t_R`` driving the pin.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 15 15 15 15
 
-   * - item
-     - target
-   * - insertion delay from the ``core_clk`` pin to any sink (flip-flops,
-       tile sinks and SRAM clock pins), SS
-     - at most 595 ps
-   * - skew between any two sinks
-     - at most 100 ps
-   * - port registers against the mean arrival of all registers of their
-       level, SS and FF
-     - within 30 ps
-   * - driver assumed at each clock pin
-     - ``BUFx4_ASAP7_75t_R``
+   * - ``core_clk``, all sinks of both levels
+     - SS
+     - TT
+     - FF
+     - limit
+   * - earliest arrival
+     - 484.9 ps
+     - 363.0 ps
+     - 287.6 ps
+     -
+   * - latest arrival (insertion delay)
+     - 567.7 ps
+     - 437.3 ps
+     - 368.3 ps
+     - 595 ps at SS
+   * - mean arrival
+     - 519.9 ps
+     - 394.5 ps
+     - 324.0 ps
+     -
+   * - skew (latest minus earliest)
+     - 82.9 ps
+     - 74.3 ps
+     - 80.7 ps
+     - 100 ps
 
-The mean arrival at the port registers is the reference for the port budgets
-below. It can be read at SS and FF from the delivered netlist and SPEF, and
-the spine uses it to balance the block.
+The clock-tree-path arcs in the top's Liberty carry neither the derate nor
+the pin's driver and read 415.7 to 514.8 ps for the rising edge at SS. The
+spine should balance against the table above.
+
+The port budgets count from the mean arrival of the top's registers, each
+taken midway between its early and late arrival. ``scripts/port_registers.tcl``
+measured it on the same netlists, together with the distance of each port
+register from it. The specification holds port registers within 30 ps of
+the mean at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``core_clk``, the top's 8,218 registers
+     - SS
+     - FF
+   * - mean arrival
+     - 493.7 ps
+     - 300.9 ps
+   * - port registers, farthest from the mean
+     - 24.9 ps (``out_data[14]``, early)
+     - 39.9 ps (``scan_in[18]``, late), a miss
+   * - functional port registers, farthest from the mean
+     - 24.9 ps
+     - 17.8 ps (``core_rst_n``, early)
+
+The FF miss is ``u_drain/gen_chain[6].word[87]``, the first flop of chain 18.
+Its port is used in the ``shift`` mode only, where it has 3 ns.
 
 ``fabric_clk`` enters on the west edge. It is asynchronous to ``core_clk``,
-and its insertion delay is not capped. Only the AHB slave and its holding
-registers run on it.
+and its insertion delay is not capped. It drives only the AHB slave and its
+holding registers, 336 sinks, measured by the same script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``fabric_clk``
+     - SS
+     - TT
+     - FF
+   * - earliest and latest arrival
+     - 95.0 to 112.4 ps
+     - 68.5 to 83.1 ps
+     - 54.0 to 67.3 ps
+   * - mean arrival
+     - 106.1 ps
+     - 77.2 ps
+     - 61.5 ps
 
 Resets
 ------
@@ -141,15 +299,20 @@ running.
        ``core_clk`` and 4 ``fabric_clk`` cycles. This is the only reset that
        clears the fault record, ``CONTROL`` and the expected signature.
    * - core reset alone
-     - at least 16 ``core_clk`` and 4 ``fabric_clk`` cycles. The fault record
-       and ``safety_fault`` are kept.
+     - at least 16 ``core_clk`` and 4 ``fabric_clk`` cycles. The fault record,
+       ``CONTROL``, the expected signature and ``safety_fault`` are kept.
    * - fabric reset alone
      - at least 16 ``fabric_clk`` and 4 ``core_clk`` cycles. The core keeps
        running and ``safety_fault`` is kept.
 
-No port accepts a transfer while the logic behind it is in reset. The
-behaviour of each port around a reset is given in *Ramona-MAC interface*,
-section Fault record and reset behaviour.
+The ready outputs (``in_ready``, ``desc_ready``, ``ahb_hreadyout``) and
+``out_valid`` fall after the first rising edge at which their domain's reset
+pin is sampled low, and a transfer taken at that edge is discarded. The ready
+outputs rise after the first edge at which the pin is sampled high again. An
+AHB write to a core-side register that reaches the core while the core is in
+reset gets an ERROR response and has no effect. The behaviour of each port
+around a reset is given in *Ramona-MAC interface*, section Fault record and
+reset behaviour.
 
 Port budgets
 ------------
@@ -157,9 +320,9 @@ Port budgets
 A budget is the time used outside the block. For an input it is the delay
 from the clock at the port registers to the pin, and for an output the time
 from the pin to the capturing register outside. Budgets count from the mean
-clock arrival at the port registers of the block. The minimum outside delay is
-taken as zero, each input is driven by a ``BUFx4_ASAP7_75t_R`` and each output
-drives 5 fF. Every top port is registered next to its pin.
+clock arrival of the block's registers (see Clocks). The minimum outside delay
+is taken as zero, each input is driven by a ``BUFx4_ASAP7_75t_R`` and each
+output drives 5 fF. Every functional port is registered next to its pin.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +343,11 @@ drives 5 fF. Every top port is registered next to its pin.
      - core
      - north
      - 420 ps each way
+   * - core reset
+     - ``core_rst_n``
+     - core
+     - north
+     - 420 ps
    * - result stream
      - ``out_valid``, ``out_ready``, ``out_data``
      - core
@@ -195,19 +363,90 @@ drives 5 fF. Every top port is registered next to its pin.
      - fabric
      - west
      - 1.25 ns each way
+   * - fabric reset
+     - ``fabric_rst_n``
+     - fabric
+     - west
+     - 1.25 ns
+   * - scan chains 0 to 18
+     - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - core
+     - east
+     - 250 ps in, 200 ps out
+   * - scan chain 19
+     - ``scan_in[19]``, ``scan_out[19]``
+     - fabric
+     - east
+     - 250 ps in, 200 ps out
 
-In the ``shift`` mode every port has 3 ns each way.
+In the ``shift`` mode every port has 3 ns each way. The tester drives the
+scan ports in that mode only, and their functional budget keeps them
+constrained. Chains 0 and 1 cross the whole north band to tile 0, about
+400 um, and 250 ps outside the block leaves 350 ps for that crossing within
+the tile's 600 ps input budget. ``scan_en`` is held low in the ``func`` mode
+and high in the ``shift`` mode, and its timing matters only when it switches
+between them. It must then settle about 4.5 ns before the next clock edge at
+SS (see Limits of the top's timing model).
 
 Power
 -----
 
-The static IR drop limit is 3% per rail, measured from the bumps. The chip
-feeds the block from bumps about 50 um apart with 16 um pads, placed over the
-M9 straps. Of the 3%, the top grid takes 2.5% and the grid inside each tile
-0.5%. Any drop in the chip before the bumps is outside this budget.
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps. They run
+from south to north, 2 um wide, with the straps of each supply 8.1 um apart.
+The M8 straps below them are also 2 um wide, at a pitch of 10.8 um. The chip
+feeds the block from bumps over these straps, and the IR analysis assumed the
+following pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - bump array
+     - 9 columns by 5 rows, 45 bumps, centred on the block
+   * - pitch and pad
+     - 50 um, 16 um pads
+   * - first bump centre
+     - 15.56 um from the west edge, 12.05 um from the south edge
+   * - supply assignment
+     - ``VDD`` and ``VSS`` alternating in both directions, ``VDD`` at the
+       first bump (23 ``VDD`` and 22 ``VSS`` bumps)
+   * - feed points
+     - every 4 um along each M9 strap of the bump's supply under its pad,
+       239 on ``VDD`` and 241 on ``VSS``
+
+``make bumps`` writes the feed points from the top's power grid. The limit
+is 3% static IR drop per rail, measured from the bumps, of which the top grid
+takes 2.5% and the grid inside each tile 0.5%. Any drop in the chip before
+the bumps is outside this budget. The sign-off runs of full-6 read the
+following, with the worst drop at the SRAMs of the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - level
+     - rail
+     - static IR drop
+     - limit
+   * - ``ramona_mac``
+     - ``VDD``
+     - 1.79% (12.5 mV)
+     - 2.5%
+   * - ``ramona_mac``
+     - ``VSS``
+     - 1.86% (13.0 mV)
+     - 2.5%
+   * - ``mac_tile``
+     - both
+     - 0.31%
+     - 0.5%
 
 The SRAM macros have no power model of their own. The IR analysis counts them
-at full rate with the following figures, and its results are estimates:
+at full rate with the figures below, which are estimates, and so are the IR
+results that use them. The logic power comes from the workload run of the
+testbench on the final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -226,25 +465,67 @@ at full rate with the following figures, and its results are estimates:
      - 24 mW
 
 Six of the seven macros sit in the central spine, a strip about 65 um wide
-that draws 36 mW. For that load the M8 and M9 straps are 2 um wide at a
-pitch of 10.8 um and 8.1 um over the whole block, so each 16 um pad has two
-M9 straps of its supply under it. Below them the top's M7 straps are at
-5.4 um and its M5 and M6 straps at 2.7 um. The logic power
-comes from the workload run of the testbench on the final netlist.
+that draws 36 mW. The M8 and M9 straps were sized for that load and keep the
+same width and pitch over the whole block. Below them the top's M7 straps
+are at 5.4 um and its M5 and M6 straps at 2.7 um.
 
 Scan
 ----
 
-All flip-flops are scan flip-flops, in 20 chains. Chains 0 to 15 run through
-the tiles, 16 to 18 through the core-domain flip-flops of the top and 19
-through its fabric-domain flip-flops. The assignment is given in *Ramona-MAC
-interface*, section Scan. No chain mixes the two clock domains.
+All flip-flops are scan flip-flops, in 20 chains. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``, and no chain mixes the two clock domains.
+Tile ``p`` carries chains ``2p`` and ``2p+1``. The lengths below are counted
+from full-6's stitch reports, and the scan shift simulation of full-6 passed
+all 20 chains (36,674 flops) with the polarity given.
 
-``scan_en`` high selects shift in all chains and also enables every clock gate,
-so that gated clocks run during shift. Shift runs both clocks at 100 MHz
-(10 ns). The chains are stitched by location during layout, and their length
-and order are known from the final netlist only. ASAP7 scan flip-flops have
-an inverting output, so a chain may invert its data.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 10 14 24
+
+   * - chains
+     - runs through
+     - clock
+     - flops each
+     - data at ``scan_out``
+   * - 0, 2, 4, ... 14
+     - ``u_tile0`` to ``u_tile7``, tile chain 0
+     - core
+     - 1,757
+     - inverted
+   * - 1, 3, 5, ... 15
+     - ``u_tile0`` to ``u_tile7``, tile chain 1
+     - core
+     - 1,758
+     - as shifted in
+   * - 16
+     - top, core-domain flip-flops
+     - core
+     - 2,739
+     - inverted
+   * - 17
+     - top, core-domain flip-flops
+     - core
+     - 2,739
+     - inverted
+   * - 18
+     - top, core-domain flip-flops
+     - core
+     - 2,740
+     - as shifted in
+   * - 19
+     - top, fabric-domain flip-flops
+     - fabric
+     - 336
+     - as shifted in
+
+``scan_en`` high selects shift in all chains and also enables every clock
+gate, so that gated clocks run during shift. Shift runs both clocks at
+100 MHz (10 ns). ASAP7 scan flip-flops have an inverting output, which is
+why some chains return their data inverted. The chains are stitched by
+location during layout, and their order is known from the final netlist
+only. The stitch reports ``build/ramona_mac/reports/scan_chains.rpt`` and
+``build/mac_tile/reports/scan_chains.rpt`` list it by chain, from the scan
+input on. They are not part of ``build/handoff/``.
 
 Safety output
 -------------
@@ -267,28 +548,57 @@ test moves the spare on by one column, and a column is tested once in eight
 passing tests. The time between two tests of one column is thus eight times
 the interval between test slots that start a test.
 
-Targets
--------
+Limits and results
+------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 55 45
+   :widths: 34 26 40
 
    * - item
-     - target
-   * - ``core_clk`` at SS (0.63 V, 100 C) with 5% OCV, hold also at FF
-     - 1.066 GHz
-   * - sustained throughput, test slots included
-     - 56 MACs per cycle
-   * - result words and cycles with and without test slots
-     - identical
-   * - insertion delay, ``core_clk`` pin to any sink
+     - limit
+     - full-6
+   * - ``core_clk`` setup at SS (0.63 V, 100 C) with 5% OCV
+     - 0.938 ns, slack at least 0
+     - tile +25.3 ps, top -15.7 ps
+   * - hold at FF
+     - slack at least 0
+     - tile +6.9 ps, top -1.0 ps
+   * - insertion delay, ``core_clk`` pin to any sink, SS
      - at most 595 ps
-   * - clock skew
+     - 567.7 ps
+   * - clock skew over all sinks
      - at most 100 ps
+     - 82.9 ps at SS, 80.7 ps at FF
+   * - port registers from the mean, SS and FF
+     - within 30 ps
+     - 24.9 ps at SS, 39.9 ps at FF
    * - static IR drop per rail
      - at most 3% (2.5% top, 0.5% tile)
+     - top 1.79% on ``VDD`` and 1.86% on ``VSS``, tile 0.31%
    * - SLVT cells
      - at most 35%
-   * - activation read to all multiplier inputs
-     - at most 5 cycles (4 by design)
+     - 0.49% of 241,256 cells
+   * - sustained throughput, test slots included
+     - 56 MACs per cycle
+     - 56.000 on the final netlist (run test-slot-1)
+
+Open items
+----------
+
+The top is not signed off. These misses of full-6 are open.
+
+* Setup at SS, -15.7 ps on one endpoint, ``out_ready`` to
+  ``u_packer/slot_count[0]``. At the pin, ``out_ready`` would have met
+  setup with at most 454 ps outside the block instead of the 470 ps of its
+  budget.
+* Hold at FF, -1.0 ps between ``u_drain`` chains 7 and 6 (word 242), inside
+  the block.
+* Flat timing across both levels, setup -6.5 ps at SS on the same
+  ``out_ready`` endpoint and hold -1.0 ps at FF on the same ``u_drain``
+  endpoint. Under the former 300 ps budget ``scan_in[0]`` also missed by
+  6.4 ps into tile 0. That budget is now 250 ps, and flat timing has not
+  been run again with it.
+* Port registers at FF, 39.9 ps from the mean against the specification's
+  30 ps, on the first flop of chain 18 (see Clocks).
+* SIGNOFF PASS at the top.
