@@ -6,20 +6,19 @@ HANDOFF_TESTS := build/tests
 RUN ?= local
 HANDOFF_STA = sta -no_splash -exit -threads $(CHECK_THREADS)
 
-HANDOFF_TOP := $(addprefix $(HANDOFF)/ramona_mac,.gds .lef .v .spef _func.sdc _shift.sdc _SS.lib _TT.lib _FF.lib)
-HANDOFF_TILE := $(addprefix $(HANDOFF)/mac_tile,.gds .lef .v .spef _func.sdc _shift.sdc _SS.lib _TT.lib _FF.lib)
+HANDOFF_TOP := $(addprefix $(HANDOFF)/ramona_mac,.gds .lef .v .spef _func.sdc _shift.sdc _SS.lib _TT.lib _FF.lib \
+	_scan_chains.rpt)
+HANDOFF_TILE := $(addprefix $(HANDOFF)/mac_tile,.gds .lef .v .spef _func.sdc _shift.sdc _SS.lib _TT.lib _FF.lib \
+	_scan_chains.rpt)
 HANDOFF_REPORT := $(HANDOFF)/ramona_mac_vs_flat.rpt
-HANDOFF_READBACK := $(foreach level,ramona_mac mac_tile,$(addprefix $(HANDOFF_CHECKS)/$(level),.views.log .gds.log .timing.log))
+HANDOFF_READBACK := $(foreach level,ramona_mac mac_tile,$(addprefix $(HANDOFF_CHECKS)/$(level),.views.log .gds.log .timing.log)) \
+	$(HANDOFF_CHECKS)/scan_chains.log
 
 .PHONY: handoff handoff-rejects
 handoff: $(HANDOFF)/MANIFEST.csv
 
 # Copies of the final views
 $(addprefix $(HANDOFF)/ramona_mac,.gds .v .spef): $(HANDOFF)/ramona_mac.%: build/ramona_mac/final.%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(addprefix $(HANDOFF)/ramona_mac,_func.sdc _shift.sdc): $(HANDOFF)/%: constraints/%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -31,17 +30,36 @@ $(addprefix $(HANDOFF)/mac_tile,.lef _SS.lib _TT.lib _FF.lib): $(HANDOFF)/%: bui
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The tile's views session writes its netlist and constraints beside them.
-$(addprefix $(HANDOFF)/mac_tile,.v _func.sdc _shift.sdc): $(HANDOFF)/%: $(TILE_FINAL_VIEWS)
+# The tile's views session writes its netlist beside them.
+$(HANDOFF)/mac_tile.v: $(TILE_FINAL_VIEWS)
 	@mkdir -p $(@D)
-	cp build/mac_tile/views_final/$* $@
+	cp build/mac_tile/views_final/mac_tile.v $@
 
-# Timing models and abstract of the top
-build/ramona_mac/views_top.inputs: flow/scripts/views_top.tcl constraints/ramona_mac_flow.sdc \
-		constraints/ramona_mac_func.sdc FORCE
+# Stitch reports, one line a flop in shift order
+$(addprefix $(HANDOFF)/,ramona_mac_scan_chains.rpt mac_tile_scan_chains.rpt): $(HANDOFF)/%_scan_chains.rpt: \
+		build/%/reports/scan_chains.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Constraints of the tile
+# Written from the final database at SS, with every port budget resolved to
+# a reference pin, so that they stand alone.
+build/mac_tile/handoff_sdc.inputs: flow/scripts/handoff_sdc.tcl constraints/mac_tile_func.sdc \
+		constraints/mac_tile_shift.sdc FORCE
 	$(call content_stamp)
 
-$(filter %.lef %.lib,$(HANDOFF_TOP)) &: build/ramona_mac/views_top.inputs build/ramona_mac/final.odb \
+$(addprefix $(HANDOFF)/mac_tile,_func.sdc _shift.sdc) &: build/mac_tile/handoff_sdc.inputs build/mac_tile/final.odb \
+		build/mac_tile/final.spef
+	@mkdir -p $(HANDOFF) build/mac_tile/logs
+	BUILD_DIR=build/mac_tile HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/scripts/handoff_sdc.tcl \
+		> build/mac_tile/logs/handoff_sdc.log 2>&1 || { tail -30 build/mac_tile/logs/handoff_sdc.log; exit 1; }
+
+# Timing models, abstract and constraints of the top
+build/ramona_mac/views_top.inputs: flow/scripts/views_top.tcl constraints/ramona_mac_flow.sdc \
+		constraints/ramona_mac_func.sdc constraints/ramona_mac_shift.sdc FORCE
+	$(call content_stamp)
+
+$(filter %.lef %.lib %.sdc,$(HANDOFF_TOP)) &: build/ramona_mac/views_top.inputs build/ramona_mac/final.odb \
 		build/ramona_mac/final.spef $(TILE_FINAL_VIEWS)
 	@mkdir -p $(HANDOFF) build/ramona_mac/logs
 	for corner in SS TT FF; do \
@@ -74,10 +92,23 @@ $(HANDOFF_CHECKS)/%.timing.log: $(HANDOFF)/%.v $(HANDOFF)/%.spef $(HANDOFF)/%_fu
 	@mkdir -p $(@D)
 	@rm -f $@.run
 	for mode in func shift; do \
-		LEVEL=$* MODE=$$mode HANDOFF_DIR=$(HANDOFF) NETLIST=$(HANDOFF)/$*.v $(HANDOFF_STA) \
+		LEVEL=$* MODE=$$mode HANDOFF_DIR=$(HANDOFF) NETLIST=$(HANDOFF)/$*.v SDC=$(HANDOFF)/$*_$$mode.sdc $(HANDOFF_STA) \
 			flow/scripts/handoff_check_timing.tcl >> $@.run 2>&1 \
 			&& tail -1 $@.run | grep '^PASS' || { tail -30 $@.run; exit 1; }; \
 	done
+	mv $@.run $@
+
+# Scan chain order
+# The top's chains 0 to 15 run through the tiles, so both reports are read
+# against both netlists.
+HANDOFF_SCAN = python3 scripts/handoff_check_scan.py --chains 20
+
+$(HANDOFF_CHECKS)/scan_chains.log: $(addprefix $(HANDOFF)/,ramona_mac_scan_chains.rpt ramona_mac.v mac_tile_scan_chains.rpt \
+		mac_tile.v) scripts/handoff_check_scan.py
+	@mkdir -p $(@D)
+	$(HANDOFF_SCAN) --level ramona_mac $(HANDOFF)/ramona_mac_scan_chains.rpt $(HANDOFF)/ramona_mac.v \
+		--level mac_tile $(HANDOFF)/mac_tile_scan_chains.rpt $(HANDOFF)/mac_tile.v \
+		> $@.run 2>&1 && tail -1 $@.run | grep '^PASS' || { tail -30 $@.run; exit 1; }
 	mv $@.run $@
 
 # Timing model against flat timing
@@ -133,9 +164,24 @@ handoff-rejects: $(HANDOFF)/MANIFEST.csv
 
 	sed '0,/^ INVx1_ASAP7_75t_R /s// INVx9_ASAP7_75t_R /' $(HANDOFF)/mac_tile.v > $(HANDOFF_TESTS)/mac_tile_unknown_cell.v
 	! cmp -s $(HANDOFF)/mac_tile.v $(HANDOFF_TESTS)/mac_tile_unknown_cell.v
-	LEVEL=mac_tile MODE=func HANDOFF_DIR=$(HANDOFF) NETLIST=$(HANDOFF_TESTS)/mac_tile_unknown_cell.v $(HANDOFF_STA) \
+	LEVEL=mac_tile MODE=func HANDOFF_DIR=$(HANDOFF) NETLIST=$(HANDOFF_TESTS)/mac_tile_unknown_cell.v \
+		SDC=$(HANDOFF)/mac_tile_func.sdc $(HANDOFF_STA) \
 		flow/scripts/handoff_check_timing.tcl > $(HANDOFF_TESTS)/handoff_timing_unknown_cell.log 2>&1; test $$? -eq 1
 	tail -1 $(HANDOFF_TESTS)/handoff_timing_unknown_cell.log | grep '^FAIL mac_tile func read-back: cells without a Liberty cell: .*INVx9_ASAP7_75t_R'
+
+	sed '/^current_design /a source /opt/signoff/sdc.tcl' $(HANDOFF)/mac_tile_func.sdc > $(HANDOFF_TESTS)/mac_tile_func_source.sdc
+	! cmp -s $(HANDOFF)/mac_tile_func.sdc $(HANDOFF_TESTS)/mac_tile_func_source.sdc
+	LEVEL=mac_tile MODE=func HANDOFF_DIR=$(HANDOFF) NETLIST=$(HANDOFF)/mac_tile.v \
+		SDC=$(HANDOFF_TESTS)/mac_tile_func_source.sdc $(HANDOFF_STA) \
+		flow/scripts/handoff_check_timing.tcl > $(HANDOFF_TESTS)/handoff_timing_sdc_source.log 2>&1; test $$? -eq 1
+	tail -1 $(HANDOFF_TESTS)/handoff_timing_sdc_source.log | grep '^FAIL mac_tile func read-back: .*mac_tile_func_source.sdc line [0-9]*: source is no SDC command'
+
+	grep -v '^19 ' $(HANDOFF)/ramona_mac_scan_chains.rpt > $(HANDOFF_TESTS)/ramona_mac_scan_chains_no_19.rpt
+	! cmp -s $(HANDOFF)/ramona_mac_scan_chains.rpt $(HANDOFF_TESTS)/ramona_mac_scan_chains_no_19.rpt
+	$(HANDOFF_SCAN) --level ramona_mac $(HANDOFF_TESTS)/ramona_mac_scan_chains_no_19.rpt $(HANDOFF)/ramona_mac.v \
+		--level mac_tile $(HANDOFF)/mac_tile_scan_chains.rpt $(HANDOFF)/mac_tile.v \
+		> $(HANDOFF_TESTS)/handoff_scan_no_19.log 2>&1; test $$? -eq 1
+	tail -1 $(HANDOFF_TESTS)/handoff_scan_no_19.log | grep '^FAIL scan chains: ramona_mac: [0-9]* scan flops in no chain.*chain 19: scan_out\[19\] comes from flop'
 
 	sed 's/pin("core_rst_n")/pin("core_rst_x")/' $(HANDOFF)/ramona_mac_SS.lib > $(HANDOFF_TESTS)/ramona_mac_SS_renamed_pin.lib
 	! cmp -s $(HANDOFF)/ramona_mac_SS.lib $(HANDOFF_TESTS)/ramona_mac_SS_renamed_pin.lib

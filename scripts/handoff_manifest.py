@@ -17,6 +17,7 @@ VIEWS = [
     (r"(\w+)_(func|shift)\.sdc", "constraints"),
     (r"(\w+)_(SS|TT|FF)\.lib", "timing model"),
     (r"(\w+)_vs_flat\.rpt", "model comparison"),
+    (r"(\w+)_scan_chains\.rpt", "scan chain order"),
 ]
 LEVELS = ("ramona_mac", "mac_tile")
 

@@ -8,6 +8,7 @@ set level $::env(LEVEL)
 set mode $::env(MODE)
 set handoff $::env(HANDOFF_DIR)
 set netlist $::env(NETLIST)
+set sdc $::env(SDC)
 
 if {[catch {
     # Libraries
@@ -61,9 +62,78 @@ if {[catch {
     }
 
     # Constraints
-    set ::clock_tree_built 1
-    read_sdc $handoff/${level}_$mode.sdc
-    set_propagated_clock [all_clocks]
+    # The file must stand alone, so every command, also those in brackets,
+    # has to be an SDC command, and no variable may appear. Names in braces
+    # are left out of the search.
+    set sdc_commands {
+        current_design set_units create_clock create_generated_clock set_clock_groups set_clock_latency
+        set_clock_transition set_clock_uncertainty set_propagated_clock set_clock_sense set_sense
+        set_input_delay set_output_delay set_max_delay set_min_delay set_false_path set_multicycle_path
+        group_path set_case_analysis set_logic_zero set_logic_one set_logic_dc set_disable_timing
+        set_timing_derate set_driving_cell set_drive set_input_transition set_load set_fanout_load
+        set_max_transition set_max_capacitance set_min_capacitance set_max_fanout set_max_area
+        set_max_time_borrow set_min_pulse_width set_data_check set_clock_gating_check
+        set_operating_conditions set_wire_load_mode set_wire_load_model set_wire_load_selection_group
+        set_wire_load_min_block_size set_port_fanout_number set_resistance
+    }
+    set sdc_queries {
+        get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins get_libs
+        all_inputs all_outputs all_clocks all_registers current_design
+    }
+    set stream [open $sdc]
+    set lines [split [read $stream] \n]
+    close $stream
+    set commands 0
+    set port_delays 0
+    set unreferenced 0
+    set command {}
+    set number 0
+    foreach line $lines {
+        incr number
+        if {$command eq ""} {
+            set first $number
+        }
+        append command $line \n
+        if {[string index $line end] eq "\\" || ![info complete $command]} continue
+        set text [string trim $command]
+        set command {}
+        if {$text eq "" || [string index $text 0] eq "#"} continue
+        incr commands
+        while {[regsub -all {\{[^{}]*\}} $text _ text]} {}
+        set name [lindex [split $text] 0]
+        if {$name ni $sdc_commands} {
+            error "$sdc line $first: $name is no SDC command"
+        }
+        foreach {match query} [regexp -all -inline {\[\s*([^\s\[\]]*)} $text] {
+            if {$query ni $sdc_queries} {
+                error "$sdc line $first: \[$query\] is no SDC object query"
+            }
+        }
+        if {[regexp {[$;]} $text]} {
+            error "$sdc line $first: a variable or a second command"
+        }
+
+        # A port budget holds against the mean clock arrival only through
+        # its reference pin.
+        if {$name in {set_input_delay set_output_delay}} {
+            incr port_delays
+            if {![regexp -- {-reference_pin } $text]} {
+                incr unreferenced
+            }
+        }
+    }
+    if {[string trim $command] ne ""} {
+        error "$sdc ends inside the command of line $first"
+    }
+    puts "Constraints $sdc: $commands commands, $port_delays port delays, $unreferenced without a reference pin"
+    if {!$port_delays || $unreferenced} {
+        error "$sdc has $port_delays port delays, $unreferenced of them without a reference pin"
+    }
+    read_sdc $sdc
+    set ideal [lmap clock [all_clocks] {expr {[get_property $clock is_propagated] ? [continue] : [get_name $clock]}}]
+    if {![llength [all_clocks]] || [llength $ideal]} {
+        error "$sdc has [llength [all_clocks]] clocks, ideal ones: $ideal"
+    }
 } message]} {
     fail "$level $mode read-back: $message"
 }
