@@ -77,10 +77,12 @@ each ``u_tile`` instance.
 
 The SRAM views (LEF and Liberty) come from the ASAP7 platform and are not
 part of the hand-off. Only a typical Liberty view exists for them, so the
-constraints derate their timing by 10% in every corner. Both levels'
-constraints take the mean clock arrival of their registers from
-``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``, which the timing session
-must be able to read.
+constraints derate their timing by 10% in every corner. The hand-off's SDC
+files are written by ``write_sdc`` from a session of the final layout at SS,
+one for each mode, so every port delay is already counted from its level's
+reference register (``-reference_pin``) and the files hold only SDC
+commands. They resolve in a session that loads the block's netlist, since
+the reference pins are register clock pins inside it.
 
 Read-back
 ~~~~~~~~~
@@ -110,8 +112,9 @@ manifest records commit f898b2b with a modified tree. It gave these results.
    * - netlist, SPEF and both SDC files in OpenSTA at SS
      - 38,831 cells, all linked (tiles by the hand-off's tile Liberty).
        80 drivers have no parasitics and none of them has a load. Setup
-       -14.6 ps in ``func`` (``out_ready`` to ``u_packer/slot_count[0]``)
-       and +393.4 ps in ``shift``, hold +12.2 ps and +18.1 ps.
+       -15.7 ps in ``func`` (``out_ready`` to ``u_packer/slot_count[0]``)
+       and +393.4 ps in ``shift``, hold +12.2 ps and +18.1 ps, with the
+       written SDC files.
      - 25,305 cells, all linked and annotated. Setup +25.3 ps in ``func``
        and +5,771.8 ps in ``shift``, hold +14.8 ps and +28.1 ps.
 
@@ -523,9 +526,10 @@ gate, so that gated clocks run during shift. Shift runs both clocks at
 100 MHz (10 ns). ASAP7 scan flip-flops have an inverting output, which is
 why some chains return their data inverted. The chains are stitched by
 location during layout, and their order is known from the final netlist
-only. The stitch reports ``build/ramona_mac/reports/scan_chains.rpt`` and
-``build/mac_tile/reports/scan_chains.rpt`` list it by chain, from the scan
-input on. They are not part of ``build/handoff/``.
+only. The hand-off carries both levels' stitch reports
+(``ramona_mac_scan_chains.rpt`` and ``mac_tile_scan_chains.rpt``), which
+list it by chain from the scan input on, and its read-back traces every
+chain through the netlists from port to port.
 
 Safety output
 -------------
