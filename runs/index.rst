@@ -409,10 +409,20 @@ so no hold figure is given before that.
      - 0 in the router's report
      - 
      - cbf9189 with the trial change
+   * - full-7
+     - ``ramona_mac``
+     - clock tree to sign-off with the closure fixes, on full-6's tile and placement (not a clean run); sign-off 29 passed, slack failed only on its stale row; flat timing passes; skew 101.9 ps and port registers 30.9/34.0 ps miss
+     - +11.2
+     - 0.0
+     - +4.7
+     - 0 after 4 extra iterations
+     - 0 in the router's report; sign-off DRC passes
+     - 6,433 um² top cells, 64%
+     - 5b7daf5
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
 the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7,
 top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
 top-place-8 and top-cts-4), full-1.rst (the first clean ``make signoff``: tile-route-2,
 top-place-9, top-cts-5 and top-route-3), top-groute-3.rst (runs top-route-4
-and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst, function-1.rst and test-slot-1.rst beside this table.
+and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst, function-1.rst, test-slot-1.rst and full-7.rst beside this table.

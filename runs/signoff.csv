@@ -13,16 +13,16 @@ mac_tile,synth_cells,22353
 mac_tile,timed_endpoints,14738
 mac_tile,wire_length_um,144129
 ramona_mac,bench_macs_per_cycle,56
-ramona_mac,cell_area_um2,6436.06
+ramona_mac,cell_area_um2,6432.84
 ramona_mac,core_area_um2,95194.9
 ramona_mac,die_area_um2,96614
 ramona_mac,excepted_endpoints,1248
 ramona_mac,exceptions,10
-ramona_mac,hold_slack_ns,-0.001024
+ramona_mac,hold_slack_ns,0.004712
 ramona_mac,max_delays_ns,0.938
 ramona_mac,period_ns,0.938
-ramona_mac,power_mw,139.79
-ramona_mac,setup_slack_ns,-0.015708
+ramona_mac,power_mw,139.759
+ramona_mac,setup_slack_ns,0.011151
 ramona_mac,synth_cells,28972
 ramona_mac,timed_endpoints,39570
-ramona_mac,wire_length_um,554014
+ramona_mac,wire_length_um,555250

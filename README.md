@@ -27,32 +27,34 @@ and M6 wires blue.*
 
 The design is **not signed off**. The tile `mac_tile` passes the full
 sign-off run on its routed layout (SIGNOFF PASS in tile-signoff-1, and in
-full-1, full-3, full-5 and full-6 from a clean checkout). In full-6 one
-`make signoff` built both levels to GDS from a clean checkout and ran both
-sign-off runs and the project's own checks without a restart. The top's
-sign-off run passes 27 checks, DRC, LVS, routing, IR, clocks, crossings,
-equivalence and gate-level simulation among them, and its detailed route
-ends clean. It misses setup by 15.7 ps at SS and hold by 1.0 ps at FF, one
-endpoint each; its electrical check failed only on a pending row that no
-longer had a miss under it, and that row is gone. The project's own checks
-miss flat timing on the same two endpoints (see Status and
-`signoff/pending`).
+full-1, full-3, full-5 and full-6 from a clean checkout). In full-7 the top
+was built again from its clock tree with the closure fixes, on full-6's
+tile, floorplan and placement; this was not a clean `make signoff`. The
+top's sign-off run passed every check but slack, 29 in all, DRC, LVS,
+routing, IR, clocks, goals, faults and gate-level simulation among them,
+and slack failed only on a pending row that no longer had a miss under it
+(setup +11.2 ps at SS, hold +4.7 ps at FF). Flat timing across both levels
+passes in both modes at every corner. The project's own checks still miss
+two clock targets: skew over all sinks at SS (101.9 ps against 100 ps) and
+the top's port registers (30.9 ps at SS and 34.0 ps at FF from the mean,
+against 30 ps). See Status and `signoff/pending`.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +25.3 ps; top -15.7 ps on 1 endpoint (`out_ready` to `u_packer/slot_count[0]`) in its sign-off run; flat timing across both levels -6.5 ps | full-6 (6f5f71f) |
-| hold at FF | >= 0 | tile +6.9 ps; top -1.0 ps on 1 endpoint (`u_drain` chain 7 into chain 6) in its sign-off run and in flat timing | full-6 |
+| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +25.3 ps (full-6); top +11.2 ps in its sign-off run, and +11.2 ps in flat timing across both levels (full-7) | full-6 (6f5f71f), full-7 (5b7daf5) |
+| hold at FF | >= 0 | tile +6.9 ps (full-6); top +4.7 ps in its sign-off run, +1.5 ps in flat timing (full-7) | full-6, full-7 |
 | sustained throughput, test slots included | >= 56 MACs per cycle | 56.000 | bench `workload`, 55330bc |
 | results with four test slots against none | same words, same cycles | equal over 2,275 words in the same cycles, columns 7, 0, 1 and 2 tested and passed, `safety_fault` low, on RTL and on full-6's final netlist | test-slot-1 |
 | back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 55330bc |
 | activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 55330bc |
-| clock insertion delay from the `core_clk` pin | <= 595 ps | 567.7 ps at SS and 368.3 ps at FF over all sinks of both levels (`scripts/clock_insertion.tcl`; full-3 had 621.3 ps at SS) | full-6 |
-| clock skew over all sinks | <= 100 ps | 82.9 ps at SS and 80.7 ps at FF over all sinks of both levels | full-6 |
-| port registers from their level's mean arrival | <= 30 ps | tile 10.4 ps at SS, 11.8 ps at FF (final stage's report); top within the sign-off clocks check (16 of 16), and 24.9 ps at SS and 39.9 ps at FF (a miss) from the mean of all the top's flops in the final stage's own report | full-6 |
-| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top 1.79% on VDD and 1.86% on VSS | full-6 |
-| SLVT share of cells | <= 35% | 0.49% of 241,256 cells (final top, eight final tiles), `scripts/slvt_share.py` | full-6 |
+| clock insertion delay from the `core_clk` pin | <= 595 ps | 554.8 ps at SS and 353.7 ps at FF over all sinks of both levels (`scripts/clock_insertion.tcl`) | full-7 |
+| clock skew over all sinks | <= 100 ps | 101.9 ps at SS (a miss) and 90.2 ps at FF over all sinks of both levels; full-6 had 82.9 ps and 80.7 ps | full-7 |
+| port registers from their level's mean arrival | <= 30 ps | tile 10.4 ps at SS, 11.8 ps at FF (full-6, final stage's report); top 30.9 ps at SS and 34.0 ps at FF (a miss, `scripts/port_registers.tcl`; full-6 had 24.9 ps and 39.9 ps), within sign-off's clocks check (16 of 16) | full-6, full-7 |
+| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31% (full-6); top 1.86% at most (full-7) | full-6, full-7 |
+| SLVT share of cells | <= 35% | 0.53% of 241,181 cells (final top, eight final tiles), `scripts/slvt_share.py` | full-7 |
+| outline | top at most 96,620 um², tile 5,900 um² | top 431.12 x 224.1 um = 96,614 um² (sign-off goals pass); tile 35.10 x 168 um = 5,897 um² | full-7, full-6 |
 | tile starting utilization | 57% | 56.9% after the scan swap, 64.2% routed | tile-route-1 |
 | tile cells (estimate 26,000) | size limit 52,000 x 1.5 | 22,353 after synthesis | tile-signoff-1 |
 | top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,972 after synthesis (sign-off size check passes) | full-6 |
@@ -132,42 +134,32 @@ tile's abstract and views, and `make bumps` rewrites the top's IR feed points
 Closed: specification and interface, review table, reference model, RTL of
 both levels (frozen at 55330bc, with one later change to the output
 packer at 0aedf06 that the top's global route called for, see the
-specification), a testbench of sixteen
-runs that all pass, coverage and mutants, constraints for both modes at both
-levels, the floorplan check, the four-state reset simulation, and the tile
+specification), a testbench of twelve runs that all pass, coverage and
+mutants (three survivors, each with its reason), the design's own faults
+for sign-off, the test-slot comparison on RTL and on the final netlist,
+constraints for both modes at both levels, the floorplan check, the
+four-state reset simulation, the hand-off views built by make, and the tile
 from synthesis to GDS and hand-off views with SIGNOFF PASS (tile-signoff-1,
-and again in full-1, full-3, full-5 and full-6 from a clean checkout), its
-scan shift simulation included. In full-6 one `make signoff` ran from a
-clean checkout to both sign-off runs and every own check without a
-restart, and the sign-off script's own make calls now hold every stage
-stamp, so they rebuild nothing. The top's static IR drop passes (1.79% on
-VDD, 1.86% on VSS), as do its DRC, LVS, routing, electrical and clocks
-checks, its scan shift simulation (20 chains, 36,674 flops), and the clock
-insertion delay and skew over all sinks of both levels (567.7 ps and
-82.9 ps at SS, against 621.3 ps and 119.1 ps in full-3). The ECO stage now
-routes every net again from its guide and ended clean in seven passes,
-where full-5's retry had stopped on DRT-1231 and left 807 violations
-(eco-2, full-6).
+and again in full-1, full-3, full-5 and full-6 from a clean checkout). In
+full-7 the top's clock gates are fed from where their flops are, the route
+stage's hold repair keeps setup in hand, and the ECO stage judges its
+repairs on its own route's extraction. Its setup and hold now pass at every
+corner in sign-off and in flat timing, as do DRC, LVS, routing, IR (1.86% at
+most), clocks, goals, faults, gate-level simulation and the scan shift
+simulation of all 20 chains.
 
 Open, in the order they will be taken up:
 
-- Setup at SS: -15.7 ps on one endpoint, `out_ready` to
-  `u_packer/slot_count[0]` (full-6; full-5 missed it too). The input's
-  budget launches from 530.6 ps of clock latency, the capture flop's clock
-  reads 442.5 ps, and the path carries a 129.8 ps hold cell from the route
-  stage. The ECO's repair had left no endpoint below +13.5 ps on the first
-  route's wires; the reroute took at least 30 ps of that.
-- Hold at FF: -1.0 ps between `u_drain` chains 7 and 6 (word 242), whose
-  clocks arrive 69 ps apart (full-6; the ECO's repair had left +8.0 ps).
-- The reroute after the ECO's repairs costs these endpoints their margin.
-  Keeping the clock nets' wires did not change that (eco-3: -14.4 ps and
-  -1.3 ps, clock arrivals within 1 ps of full-6's), so the loss lies on the
-  data wires: the repair has to be judged after the ECO's route, or with
-  margins that cover what the reroute costs.
-- Flat timing across both levels: setup -6.5 ps at SS (the same
-  `out_ready` endpoint; `scan_in[0]` into tile 0 -6.4 ps) and hold -1.0 ps
-  at FF (the same `u_drain` endpoint) (full-6).
-- Port registers at the top: 39.9 ps at FF from the mean of the top's flops
-  on the final stage's own report, against the plan's 30 ps, though
-  sign-off's clocks check passes (full-6).
-- SIGNOFF PASS at the top, in one complete `make signoff`.
+- The top's clock tree is balanced on the tree stage's short global route.
+  On full-7's final extraction its leaves arrived from 73 ps earlier to
+  8 ps later than that estimate, so the top's registers spread over 96.5 ps
+  at SS (76.8 ps in full-6). That leaves skew over all sinks at 101.9 ps at
+  SS against 100 ps, and the top's port registers 30.9 ps (SS) and 34.0 ps
+  (FF) from the mean against 30 ps. The next step balances the leaves again
+  in the ECO stage, on the route's extraction, ahead of its repairs and its
+  reroute of every net (runs/full-7.rst).
+- One complete `make signoff` from a clean checkout with these fixes, and
+  SIGNOFF PASS at the top in it (full-7 built the top from its tree on
+  full-6's tile and placement).
+- Release 1.0: `signoff run --release` at both levels, once that run has
+  passed.
