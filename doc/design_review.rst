@@ -189,7 +189,7 @@ fix that the architecture now carries, and the testbench run (by its
 Status of the covering runs
 ---------------------------
 
-The testbench runs named above are among the sixteen of the testbench, and
+The testbench runs named above are among the twelve of the testbench, and
 all pass in the sign-off bench check and in CI. The crossings and clocks
 checks pass in the sign-off runs of both levels, and the floorplan check
 passes in CI. ``signoff ir`` (R9) passes at both levels since full-5: 0.31%
@@ -201,4 +201,9 @@ passes since full-5 at SS and FF: in full-6, 567.7 ps and 82.9 ps of skew at
 SS over all sinks of both levels, against 595 ps and 100 ps (full-5: 568.1 ps
 and 82.3 ps); in full-3 it had read 621.3 ps and 119.1
 ps, from one over-delayed clock gate and two tiles on a shared buffer (run
-top-cts-6).
+top-cts-6). In full-7, which built the top again from its clock tree, it
+misses skew at SS by 1.9 ps (101.9 ps, insertion 554.8 ps), and the top's
+port registers (R11) lie 30.9 ps (SS) and 34.0 ps (FF) from the mean, on
+the new port-register script: the tree is balanced on a short global route
+whose leaves came out unevenly early on the final extraction. Both stay
+open in the project's pending list.
