@@ -175,7 +175,11 @@ route with congestion allowed, and its detours in the crowded north band are
 longer than the routed wires, so the branches it delayed least to make up
 for them now arrive early. The next step is to balance where the wires are
 known: measure the leaves on the route's extraction in the ECO stage, delay
-the early ones there, before its repair and its reroute of every net.
+the early ones there, before its repair and its reroute of every net. That
+extraction already predicts the final one: on full-7's routed database it
+put the 757 leaves' mean arrivals at SS within 2.7 ps of the final
+extraction's (0.8 ps standard deviation), where the tree stage's short
+global route was 73 ps off.
 
 Not checked
 -----------
