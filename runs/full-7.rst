@@ -185,7 +185,24 @@ Not checked
 -----------
 
 The tile's sign-off did not run again, so its new outline goal (5,900 um²
-against 5,897 um²) was not judged by sign-off. The hand-off views were not
-built from this run, and ``signoff run --release`` was not run. The ECO
+against 5,897 um²) was not judged by sign-off, and ``signoff run --release``
+was not run. The ECO
 stage's threshold swaps did not act here, since nothing missed after its
 route; they were tried only on full-6's routed top.
+
+Hand-off views
+--------------
+
+After sign-off, ``make handoff RUN=full-7`` ran on this build with every
+stage stamp held (07:07 to 07:26, 4 threads). It wrote the 21 files of both
+levels, every read-back passed, and the manifest names commit dbb8829 with
+a clean tree::
+
+    PASS manifest: 21 files, run full-7, commit dbb882924c0b (clean tree)
+
+The top's Liberty against flat timing at SS, over 44 sampled ports: setup
+arcs -0.0 to +58.3 ps (flat less model) without derates and +8.0 to
++303.8 ps with them, the largest on ``scan_en``; clock-to-output at its
+latest -27.3 to -0.8 ps without derates, and at its earliest 12.6 to 60.5 ps
+earlier in flat timing than in the model. These views come from a run that
+is not signed off.
