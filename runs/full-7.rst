@@ -186,9 +186,8 @@ Not checked
 
 The tile's sign-off did not run again, so its new outline goal (5,900 um²
 against 5,897 um²) was not judged by sign-off, and ``signoff run --release``
-was not run. The ECO
-stage's threshold swaps did not act here, since nothing missed after its
-route; they were tried only on full-6's routed top.
+was not run. The ECO stage's threshold swaps did not act here, since nothing
+missed after its route; they were tried only on full-6's routed top.
 
 Hand-off views
 --------------
