@@ -82,22 +82,24 @@ pattern set. That the online test finds a faulty column is shown by the fault
 7's drain register stuck at 1, the first test fails and ``safety_fault``
 rises, while every result word stays correct.
 
-Sign-off's own gate-level results, from full-6's gatesim check, ran the
-bench as it was at 6f5f71f, before these prints. Its ``workload`` run passed
-on the synthesized and the final netlist from three random starts and from
-all ones. Besides the simulator's own lines, each of those eight logs
-prints only::
+Sign-off's own gate-level runs
+------------------------------
 
-    FIGURE macs_per_cycle 56.000
-    workload: 2275 results checked in 40919 cycles
-    BENCH PASS
+The top's sign-off run of full-7 (a clone of 5b7daf5, whose bench has these
+prints) ran the ``workload`` run in its gatesim check on the synthesized and
+the final netlist of that run, from three random starts and from all ones,
+and all eight passed. ``scripts/test_slot_record.py`` read the RTL log of
+that run's bench check and the eight gate-level logs::
 
-A pass of that bench still means that all 2,275 words matched the model in
-both plays and left in the same cycles. It also means that four tests passed
-with none skipped, that steps issued in every cycle of both plays, and that
-``safety_fault`` stayed low. Those logs cannot give the cycles, the tested
-columns or the verdict of each test, and ``scripts/test_slot_record.py``
-rejects them for that reason. The repeat on the final netlist above
-covers only the final netlist, from two starts. The synthesized netlist and
-the other two random starts have not been run with this bench, and are left
-to sign-off's next gatesim run.
+    cd build/signoff/ramona_mac
+    python3 scripts/test_slot_record.py bench/run.test=workload.log \
+        gatesim/final/run.test=workload.{seed1,seed2,seed3,ones}.log \
+        gatesim/synth/run.test=workload.{seed1,seed2,seed3,ones}.log
+
+Every figure of the table above came out the same in all nine logs: 2,275
+words equal to the model in each play, results from cycle 170 to 19,928 of
+each play, all 2,275 in the same cycle in both plays, 56.000 MACs per cycle
+(19,767 steps in 19,767 cycles) with and without slots, columns 7, 0, 1 and
+2 tested, four passes, and ``safety_fault`` low in 40,320 of 40,320 cycles.
+full-7 is not a signed-off run (see its record), so a release run must give
+these figures again.

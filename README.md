@@ -46,7 +46,7 @@ against 30 ps). See Status and `signoff/pending`.
 | core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +25.3 ps (full-6); top +11.2 ps in its sign-off run, and +11.2 ps in flat timing across both levels (full-7) | full-6 (6f5f71f), full-7 (5b7daf5) |
 | hold at FF | >= 0 | tile +6.9 ps (full-6); top +4.7 ps in its sign-off run, +1.5 ps in flat timing (full-7) | full-6, full-7 |
 | sustained throughput, test slots included | >= 56 MACs per cycle | 56.000 | bench `workload`, 55330bc |
-| results with four test slots against none | same words, same cycles | equal over 2,275 words in the same cycles, columns 7, 0, 1 and 2 tested and passed, `safety_fault` low, on RTL and on full-6's final netlist | test-slot-1 |
+| results with four test slots against none | same words, same cycles | equal over 2,275 words in the same cycles, columns 7, 0, 1 and 2 tested and passed, `safety_fault` low, on RTL and in sign-off's gate-level runs of full-7's synthesized and final netlists | test-slot-1, full-7 |
 | back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 55330bc |
 | activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 55330bc |
 | clock insertion delay from the `core_clk` pin | <= 595 ps | 554.8 ps at SS and 353.7 ps at FF over all sinks of both levels (`scripts/clock_insertion.tcl`) | full-7 |
