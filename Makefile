@@ -85,7 +85,7 @@ $(eval $(call stage,mac_tile,final,final.tcl,build/mac_tile/eco.odb,$(BACKEND_SC
 
 $(eval $(call stage,ramona_mac,cts,cts.tcl,build/ramona_mac/stitch.odb $(TILE_FINAL_VIEWS),$(BACKEND_SCRIPTS) flow/scripts/clock_top.tcl flow/scripts/clock_report.tcl flow/ramona_mac/settings.tcl $(TOP_SDC)))
 $(eval $(call stage,ramona_mac,route,route.tcl,build/ramona_mac/cts.odb,$(BACKEND_SCRIPTS) flow/ramona_mac/settings.tcl $(TOP_SDC)))
-$(eval $(call stage,ramona_mac,eco,eco.tcl,build/ramona_mac/route.odb,$(BACKEND_SCRIPTS) flow/scripts/extract.tcl flow/ramona_mac/settings.tcl $(TOP_SDC)))
+$(eval $(call stage,ramona_mac,eco,eco.tcl,build/ramona_mac/route.odb,$(BACKEND_SCRIPTS) flow/scripts/extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_clock_spef.py flow/scripts/clock_report.tcl flow/ramona_mac/settings.tcl $(TOP_SDC)))
 $(eval $(call stage,ramona_mac,final,final.tcl,build/ramona_mac/eco.odb,$(BACKEND_SCRIPTS) $(TOP_SDC)))
 
 # The final stage also writes the DEF, the netlist and the SPEF.

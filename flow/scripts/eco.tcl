@@ -100,6 +100,11 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The top's clock leaves balanced again on the route's extraction
+if {$level eq "ramona_mac"} {
+    source flow/scripts/eco_clock.tcl
+}
+
 # Slew and setup repair
 # Extracted wires are slower than global route's estimate. On the top they
 # left three pins over the slew limit and two endpoints 30 ps short of setup

@@ -1,0 +1,233 @@
+# core_clk balance of the top on the route's extraction
+# Sourced by the ECO stage at the top, after the route's parasitics are read
+# and before any repair.
+#
+# The tree stage balances the leaves on a short global route, whose clock
+# wires came out slower than the routed ones by up to 73 ps, and unevenly:
+# in full-7 the final leaves arrived from 73 ps early to 8 ps late against
+# that estimate, so the top's registers spread over 96.5 ps at SS, all sinks
+# by 101.9 ps (limit 100), and the port registers sat 30.9 ps (SS) and
+# 34.0 ps (FF) from their mean (limit 30). The route's extraction put the
+# final leaf means within 2.7 ps (0.8 ps standard deviation, full-7). So
+# here each leaf that arrives early on that extraction gets delay buffers at
+# its input, toward the same target as the tree stage: 15 ps before the
+# slowest leaf. The ECO then repairs timing on the balanced tree and routes
+# every net again.
+#
+# Leaves are the drivers of the sinks' nets: leaf buffers, clock gates that
+# drive registers directly, each tile's own buffer above its pin, and each
+# SRAM's buffer. A tile counts at its pin arrival plus its latest latency
+# from the view, less 15 ps, as in the tree stage.
+#
+# A new chain takes the net that fed the leaf, so that net's extracted
+# wiring now ends at the chain's first buffer, which stands where the leaf
+# stands. The extraction is copied with that pin renamed (eco_clock_spef.py)
+# and read again, so that every later measurement and repair times the
+# routed wires. The chains' own nets have no parasitics until the reroute:
+# their buffers stand on the leaf's site, a few um apart once legalized.
+
+source flow/scripts/clock_report.tcl
+
+set eco_clock_cell BUFx4f_ASAP7_75t_L
+set eco_clock_lead 15.0
+set eco_clock_count 0
+
+proc eco_clock_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# Arrivals at SS in ps by leaf instance
+proc eco_clock_leaves {} {
+    global block
+    set tile_offset [expr {[lindex [tile_clock_latency SS] 1] - 15.0}]
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set leaves {}
+    dict for {pin arrivals} $pins {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} { error "[get_full_name $pin] has no driver" }
+        dict lappend leaves [$driver getInst] [expr {[dict get $arrivals SS] * 1e12}]
+    }
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master eq "mac_tile"} {
+            lassign [list core_clk $tile_offset] pin offset
+        } elseif {[string match fakeram_* $master]} {
+            lassign [list clk 0.0] pin offset
+        } else {
+            continue
+        }
+        set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+        set arrival [macro_clock_arrival [get_pins [$inst getName]/$pin] SS]
+        dict lappend leaves [$driver getInst] [expr {$arrival + $offset}]
+    }
+    return $leaves
+}
+
+proc eco_clock_mean {times} {
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Stages that bring a leaf's mean nearest the target, as many as its latest
+# sink allows (half a stage past the target at most). Negative: stages to
+# give back, only from chains that this stage added.
+proc eco_clock_stages {times target step} {
+    set mean [eco_clock_mean $times]
+    set latest [tcl::mathfunc::max {*}$times]
+    if {$mean > $target + $step / 2} {
+        return [expr {-round(($mean - $target) / $step)}]
+    }
+    return [expr {max(0, min(round(($target - $mean) / $step), int(floor(($target + $step / 2 - $latest) / $step))))}]
+}
+
+# Adds stages at the leaf's input. Returns the moved pin as
+# {net leaf pin first_buffer} when the leaf's input net changed, else {}.
+proc eco_clock_add {leaf stages} {
+    global block eco_clock_cell eco_clock_count
+    set master [[ord::get_db] findMaster $eco_clock_cell]
+    set input [eco_clock_input $leaf]
+    set net [$input getNet]
+    set moved [list [$net getName] [$leaf getName] [[$input getMTerm] getName]]
+    lassign [$leaf getLocation] x y
+    set first ""
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set name core_clk_eco_delay_[incr eco_clock_count]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        if {$first eq ""} { set first ${name}_buffer }
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+    }
+    $input disconnect
+    $input connect $net
+    return [lappend moved $first]
+}
+
+# Removes up to the given number of this stage's buffers at the leaf's input.
+proc eco_clock_remove {leaf stages} {
+    set input [eco_clock_input $leaf]
+    set removed 0
+    while {$removed < $stages} {
+        set net [$input getNet]
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match core_clk_eco_delay_*_buffer [$driver getName]]} break
+        if {[llength [$net getITerms]] != 2} break
+        set upstream [[$driver findITerm A] getNet]
+        $input disconnect
+        [$driver findITerm A] disconnect
+        [$driver findITerm Y] disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        $input connect $upstream
+        incr removed
+    }
+    return $removed
+}
+
+proc eco_clock_summary {leaves} {
+    set means [lmap {leaf times} $leaves {eco_clock_mean $times}]
+    set sinks [concat {*}[dict values $leaves]]
+    return [format "leaf means %.1f to %.1f ps, sinks %.1f to %.1f ps" [tcl::mathfunc::min {*}$means] \
+        [tcl::mathfunc::max {*}$means] [tcl::mathfunc::min {*}$sinks] [tcl::mathfunc::max {*}$sinks]]
+}
+
+set eco_clock_before [eco_clock_leaves]
+set eco_clock_slowest 0.0
+dict for {leaf times} $eco_clock_before {
+    set eco_clock_slowest [expr {max($eco_clock_slowest, [eco_clock_mean $times])}]
+}
+set eco_clock_target [expr {$eco_clock_slowest - $eco_clock_lead}]
+puts [format "ECO clock: %s at SS, target %.1f ps" [eco_clock_summary $eco_clock_before] $eco_clock_target]
+
+# Passes
+# The first guesses a stage at 18 ps (a BUFx4f into the next on one site
+# took 15 to 26 ps on the routed top, full-7); the later ones measure it.
+# Each pass reads the extraction again with the moved pins renamed.
+set eco_clock_step 18.0
+set eco_clock_moves {}
+set eco_clock_leaves_now $eco_clock_before
+set eco_clock_added_total 0
+set eco_clock_removed_total 0
+foreach pass {1 2 3} {
+    set added 0
+    set removed 0
+    set changed {}
+    dict for {leaf times} $eco_clock_leaves_now {
+        set stages [eco_clock_stages $times $eco_clock_target $eco_clock_step]
+        if {$stages > 0} {
+            set moved [eco_clock_add $leaf $stages]
+            if {[string match core_clk_eco_delay_* [lindex $moved 0]]} {
+                # The leaf's input already was this stage's chain, whose net
+                # has no extracted wiring to rename.
+            } else {
+                lappend eco_clock_moves $moved
+            }
+            incr added $stages
+            dict set changed $leaf $stages
+        } elseif {$stages < 0} {
+            set count [eco_clock_remove $leaf [expr {-$stages}]]
+            if {$count} {
+                incr removed $count
+                dict set changed $leaf [expr {-$count}]
+            }
+        }
+    }
+    incr eco_clock_added_total $added
+    incr eco_clock_removed_total $removed
+    puts [format "ECO clock pass %d: step %.1f ps, %d delay buffers added and %d removed on %d leaves" \
+        $pass $eco_clock_step $added $removed [dict size $changed]]
+    if {![dict size $changed]} break
+
+    # The extraction again, with each moved pin renamed. A chain that a
+    # later pass removed whole gives its pin back to the leaf.
+    set kept {}
+    foreach move $eco_clock_moves {
+        if {[$block findInst [lindex $move 3]] ne "NULL"} { lappend kept $move }
+    }
+    set eco_clock_moves $kept
+    set moves_file $::env(BUILD_DIR)/eco_clock_moves.txt
+    set stream [open $moves_file w]
+    foreach move $eco_clock_moves { puts $stream [join $move " "] }
+    close $stream
+    exec python3 flow/scripts/eco_clock_spef.py $::env(BUILD_DIR)/route.spef $moves_file \
+        $::env(BUILD_DIR)/route_balanced.spef >@ stdout 2>@ stderr
+    foreach corner $corners {
+        read_spef -corner $corner $::env(BUILD_DIR)/route_balanced.spef
+    }
+
+    # The step is what the changed leaves moved, per stage
+    set after [eco_clock_leaves]
+    set moved 0.0
+    set stages 0
+    dict for {leaf count} $changed {
+        set moved [expr {$moved + [eco_clock_mean [dict get $after $leaf]] - [eco_clock_mean [dict get $eco_clock_leaves_now $leaf]]}]
+        incr stages $count
+    }
+    if {$stages != 0} {
+        set eco_clock_step [expr {min(max($moved / $stages, 12.0), 26.0)}]
+    }
+    set eco_clock_leaves_now $after
+    puts [format "ECO clock pass %d: %s, %.1f ps a stage" $pass [eco_clock_summary $after] [expr {$stages ? $moved / $stages : 0.0}]]
+}
+
+# Leaves before and after, by mean arrival at SS on the route's extraction
+set stream [open $reports/eco_clock_leaves.rpt w]
+puts $stream [format "core_clk leaves at SS on the route's extraction, target %.1f ps, %d delay buffers added, %d removed" \
+    $eco_clock_target $eco_clock_added_total $eco_clock_removed_total]
+puts $stream [format "%8s %8s %8s %8s %6s  %s" before after min max sinks leaf]
+set rows {}
+dict for {leaf times} $eco_clock_leaves_now {
+    set name [$leaf getName]
+    set before [expr {[dict exists $eco_clock_before $leaf] ? [eco_clock_mean [dict get $eco_clock_before $leaf]] : 0.0}]
+    lappend rows [list $before [eco_clock_mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [llength $times] $name]
+}
+foreach row [lsort -real -index 1 $rows] {
+    puts $stream [format "%8.1f %8.1f %8.1f %8.1f %6d  %s" {*}$row]
+}
+close $stream
+file delete $reports/eco_clock.rpt
+report_clock_arrivals core_clk $reports/eco_clock.rpt
+report_slack $reports/eco_balanced.rpt $corners
