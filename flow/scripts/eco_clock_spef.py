@@ -9,7 +9,14 @@ Within NET's section the pin LEAF:PIN is renamed BUFFER:A, so that NET keeps
 its extracted wiring. A line whose NET or pin is not found is an error.
 """
 
+import re
 import sys
+
+
+def plain(name):
+    """A name without its escapes: the database escapes '/', '[' and ']',
+    the extraction '.' as well."""
+    return re.sub(r"\\(.)", r"\1", name)
 
 
 def main(source, moves_file, target):
@@ -39,10 +46,10 @@ def main(source, moves_file, target):
                 break
             fields = line.split()
             if len(fields) == 2 and fields[0].startswith("*"):
-                index[fields[1]] = fields[0]
+                index[plain(fields[1])] = fields[0]
 
     def reference(name):
-        return index.get(name, name)
+        return index.get(plain(name), name)
 
     # Net sections to edit, by their reference
     wanted = {}
