@@ -41,25 +41,34 @@ $(addprefix $(HANDOFF)/,ramona_mac_scan_chains.rpt mac_tile_scan_chains.rpt): $(
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Constraints of the tile
+# Constraints
 # Written from the final database at SS, with every port budget resolved to
-# a reference pin, so that they stand alone.
+# a reference pin, so that they stand alone. One session a mode.
 build/mac_tile/handoff_sdc.inputs: flow/scripts/handoff_sdc.tcl constraints/mac_tile_func.sdc \
 		constraints/mac_tile_shift.sdc FORCE
 	$(call content_stamp)
 
-$(addprefix $(HANDOFF)/mac_tile,_func.sdc _shift.sdc) &: build/mac_tile/handoff_sdc.inputs build/mac_tile/final.odb \
-		build/mac_tile/final.spef
-	@mkdir -p $(HANDOFF) build/mac_tile/logs
-	BUILD_DIR=build/mac_tile HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/scripts/handoff_sdc.tcl \
-		> build/mac_tile/logs/handoff_sdc.log 2>&1 || { tail -30 build/mac_tile/logs/handoff_sdc.log; exit 1; }
-
-# Timing models, abstract and constraints of the top
-build/ramona_mac/views_top.inputs: flow/scripts/views_top.tcl constraints/ramona_mac_flow.sdc \
-		constraints/ramona_mac_func.sdc constraints/ramona_mac_shift.sdc FORCE
+build/ramona_mac/handoff_sdc.inputs: flow/scripts/handoff_sdc.tcl constraints/ramona_mac_func.sdc \
+		constraints/ramona_mac_shift.sdc FORCE
 	$(call content_stamp)
 
-$(filter %.lef %.lib %.sdc,$(HANDOFF_TOP)) &: build/ramona_mac/views_top.inputs build/ramona_mac/final.odb \
+$(HANDOFF)/mac_tile_%.sdc: build/mac_tile/handoff_sdc.inputs build/mac_tile/final.odb build/mac_tile/final.spef
+	@mkdir -p $(HANDOFF) build/mac_tile/logs
+	LEVEL=mac_tile MODE=$* BUILD_DIR=build/mac_tile HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/scripts/handoff_sdc.tcl \
+		> build/mac_tile/logs/handoff_sdc_$*.log 2>&1 || { tail -30 build/mac_tile/logs/handoff_sdc_$*.log; exit 1; }
+
+$(HANDOFF)/ramona_mac_%.sdc: build/ramona_mac/handoff_sdc.inputs build/ramona_mac/final.odb build/ramona_mac/final.spef \
+		$(TILE_FINAL_VIEWS)
+	@mkdir -p $(HANDOFF) build/ramona_mac/logs
+	LEVEL=ramona_mac MODE=$* BUILD_DIR=build/ramona_mac HANDOFF_DIR=$(HANDOFF) $(OPENROAD) flow/scripts/handoff_sdc.tcl \
+		> build/ramona_mac/logs/handoff_sdc_$*.log 2>&1 || { tail -30 build/ramona_mac/logs/handoff_sdc_$*.log; exit 1; }
+
+# Timing models and abstract of the top
+build/ramona_mac/views_top.inputs: flow/scripts/views_top.tcl constraints/ramona_mac_flow.sdc \
+		constraints/ramona_mac_func.sdc FORCE
+	$(call content_stamp)
+
+$(filter %.lef %.lib,$(HANDOFF_TOP)) &: build/ramona_mac/views_top.inputs build/ramona_mac/final.odb \
 		build/ramona_mac/final.spef $(TILE_FINAL_VIEWS)
 	@mkdir -p $(HANDOFF) build/ramona_mac/logs
 	for corner in SS TT FF; do \

@@ -1,4 +1,9 @@
-# Stand-alone constraints of mac_tile in both modes, written at SS
+# Stand-alone constraints of one level in one mode, written at SS
+# Each mode has a session of its own, so that nothing that one mode's file
+# sets can carry over into the other's. With the tree marked built, every
+# port delay is written with its reference pin.
+set level $::env(LEVEL)
+set mode $::env(MODE)
 set platform $::env(FLOW_HOME)/platforms/asap7
 source $platform/liberty_suppressions.tcl
 foreach flavor {LVT RVT SLVT} {
@@ -6,20 +11,15 @@ foreach flavor {LVT RVT SLVT} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_$release
     }
 }
+if {$level eq "ramona_mac"} {
+    read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+    read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+    read_liberty build/mac_tile/views_final/mac_tile_SS.lib
+}
 
 read_db $::env(BUILD_DIR)/final.odb
 read_spef $::env(BUILD_DIR)/final.spef
 
-# Modes
-# The shift file is read over the functional one, because OpenSTA can't
-# safely remove port delays that have a reference pin. It sets the same
-# clocks, derates, case analysis and port delays, so what write_sdc sees is
-# the shift mode alone. A constraint that only the functional file made
-# would carry over, so a new one must go into both files. With the tree
-# marked built, every port delay is written with its reference pin.
 set clock_tree_built 1
-set handoff $::env(HANDOFF_DIR)
-foreach mode {func shift} {
-    read_sdc constraints/mac_tile_$mode.sdc
-    write_sdc -no_timestamp $handoff/mac_tile_$mode.sdc
-}
+read_sdc constraints/${level}_$mode.sdc
+write_sdc -no_timestamp $::env(HANDOFF_DIR)/${level}_$mode.sdc

@@ -27,18 +27,8 @@ read_sdc constraints/ramona_mac_flow.sdc
 set handoff $::env(HANDOFF_DIR)
 write_timing_model -library_name ramona_mac_$corner $handoff/ramona_mac_$corner.lib
 
-# Abstract and stand-alone constraints
-# The abstract is the same at every corner and the constraints are resolved
-# at SS, so the slow corner's session writes both. Each mode is read over
-# the constraints before it, as in handoff_sdc.tcl. The model's switches are
-# cleared first, so that the functional file adds the clock drivers and
-# holds scan_en low.
+# Abstract
+# It is the same at every corner, so the slow corner's session writes it.
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $handoff/ramona_mac.lef
-
-    unset timing_model_views scan_en_free
-    foreach mode {func shift} {
-        read_sdc constraints/ramona_mac_$mode.sdc
-        write_sdc -no_timestamp $handoff/ramona_mac_$mode.sdc
-    }
 }
