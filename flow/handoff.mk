@@ -35,11 +35,12 @@ $(HANDOFF)/mac_tile.v: $(TILE_FINAL_VIEWS)
 	@mkdir -p $(@D)
 	cp build/mac_tile/views_final/mac_tile.v $@
 
-# Stitch reports, one line a flop in shift order
+# Stitch reports, one line a flop in shift order. The stitch stage writes
+# the report beside its database, so the database is the prerequisite.
 $(addprefix $(HANDOFF)/,ramona_mac_scan_chains.rpt mac_tile_scan_chains.rpt): $(HANDOFF)/%_scan_chains.rpt: \
-		build/%/reports/scan_chains.rpt
+		build/%/stitch.odb
 	@mkdir -p $(@D)
-	cp $< $@
+	cp build/$*/reports/scan_chains.rpt $@
 
 # Constraints
 # Written from the final database at SS, with every port budget resolved to
