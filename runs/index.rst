@@ -419,10 +419,20 @@ so no hold figure is given before that.
      - 0 in the router's report; sign-off DRC passes
      - 6,433 um² top cells, 64%
      - 5b7daf5
+   * - full-8
+     - both
+     - clean make signoff: tile SIGNOFF PASS; top to its final stage with the ECO clock balance (sinks 498.2 to 586.4 ps at SS, port registers within 11.2/17.2 ps), hold -17.9 ps at FF on 39 endpoints after the ECO; hand-off's flat session stopped on 100 drivers without parasitics, so the top was not signed off
+     - +5.2
+     - 
+     - -17.9
+     - 
+     - 
+     - 
+     - ed7ce7f
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
 the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7,
 top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
 top-place-8 and top-cts-4), full-1.rst (the first clean ``make signoff``: tile-route-2,
 top-place-9, top-cts-5 and top-route-3), top-groute-3.rst (runs top-route-4
-and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst, function-1.rst, test-slot-1.rst and full-7.rst beside this table.
+and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst, function-1.rst, test-slot-1.rst, full-7.rst and full-8.rst beside this table.

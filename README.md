@@ -159,7 +159,14 @@ Open, in the order they will be taken up:
   in the ECO stage, on the route's extraction, ahead of its repairs and its
   reroute of every net (runs/full-7.rst).
 - One complete `make signoff` from a clean checkout with these fixes, and
-  SIGNOFF PASS at the top in it (full-7 built the top from its tree on
-  full-6's tile and placement).
+  SIGNOFF PASS at the top in it. full-8 (ed7ce7f) was that run: the tile
+  signed off again (SIGNOFF PASS, outline goal met), and the ECO stage's
+  new balance put the top's port registers within 11.2 ps (SS) and 17.2 ps
+  (FF) of the mean, but its first pass overshot some leaves by up to 80 ps
+  (sinks 498.2 to 586.4 ps at SS), which left 39 hold misses at FF
+  (-17.9 ps) after the ECO, and the hand-off's flat session then stopped on
+  100 drivers without parasitics, so the top's sign-off did not run
+  (runs/full-8.rst). The balance must cap each leaf's added delay, and the
+  unextracted drivers must be found, before the next clean run.
 - Release 1.0: `signoff run --release` at both levels, once that run has
   passed.
