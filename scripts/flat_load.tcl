@@ -71,7 +71,7 @@ if {[catch {
         set bare 0
         foreach name [split [string trim $names] \n] {
             if {[llength [get_fanout -from [string trim $name] -pin_levels 1 -flat]] > 1} {
-                incr bare
+                if {[incr bare] <= 20} { puts "Driver with loads and no parasitics: [string trim $name]" }
             }
         }
         puts "Drivers without parasitics $count ($bare with loads), with part of their net missing $partial"

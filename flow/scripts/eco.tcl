@@ -213,7 +213,46 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO: wires of $unrouted nets removed; each is routed again from its guide"
+
+# Nets without a guide
+# The detailed router leaves a net without a guide unrouted, and the
+# extraction then has no parasitics for it. In full-8 the hand-off's flat
+# session found 100 such drivers with loads at the top, all new since the
+# ECO clock balance, whose nets are made before the incremental global route
+# starts. Where any net lacks a guide, every net is routed globally again,
+# with the route stage's layer adjustments.
+proc unguided_nets {block} {
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {![llength [$net getGuides]]} { lappend names [$net getName] }
+    }
+    return $names
+}
+set unguided [unguided_nets $block]
+puts "ECO: [llength $unguided] nets with two or more pins have no guide"
+foreach name [lrange $unguided 0 19] { puts "ECO: no guide on $name" }
+if {[llength $unguided]} {
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 100 -congestion_report_file $reports/eco_congestion.rpt -verbose
+    set unguided [unguided_nets $block]
+    puts "ECO: after a complete global route, [llength $unguided] nets with two or more pins have no guide"
+    if {[llength $unguided]} { error "nets without a guide: [lrange $unguided 0 19]" }
+}
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+
+# Nets the router left without wires, which the extraction would leave bare
+set open {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
+}
+puts "ECO: [llength $open] nets with two or more pins have no wires after the reroute"
+foreach name [lrange $open 0 19] { puts "ECO: no wires on $name" }
 
 # Threshold swaps on the routed wires
 # The reroute took up to 30 ps of setup and 9 ps of hold from endpoints that

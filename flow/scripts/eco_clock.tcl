@@ -19,6 +19,14 @@
 # SRAM's buffer. A tile counts at its pin arrival plus its latest latency
 # from the view, less 15 ps, as in the tree stage.
 #
+# A leaf can sit below another, as a clock gate on a leaf buffer that also
+# drives registers. Delay at the upper leaf's input delays the lower one as
+# well. In full-8 each leaf was sized on its own, so leaves below an early
+# one came out up to 80 ps past the target, with no chain of their own for a
+# later pass to shorten. So the leaves are sized from the root down: each
+# counts the stages its upper leaves take in the same pass, and no leaf takes
+# more than its whole subtree's latest sink allows.
+#
 # A new chain takes the net that fed the leaf, so that net's extracted
 # wiring now ends at the chain's first buffer, which stands where the leaf
 # stands. The extraction is copied with that pin renamed (eco_clock_spef.py)
@@ -63,6 +71,42 @@ proc eco_clock_leaves {} {
     return $leaves
 }
 
+# Upper leaves by leaf, nearest first, found by walking up the tree from
+# each leaf's input through buffers, inverters and clock gates
+proc eco_clock_uppers {leaves} {
+    set uppers {}
+    foreach leaf [dict keys $leaves] {
+        set chain {}
+        set inst $leaf
+        for {set level 0} {$level < 64} {incr level} {
+            set input [eco_clock_input $inst]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+            set driver [[$input getNet] getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {[dict exists $leaves $inst]} { lappend chain $inst }
+        }
+        dict set uppers $leaf $chain
+    }
+    return $uppers
+}
+
+# Latest sink in ps of each leaf's subtree: its own sinks and those of
+# every leaf below it
+proc eco_clock_subtree_latest {leaves uppers} {
+    set latest {}
+    dict for {leaf times} $leaves {
+        dict set latest $leaf [tcl::mathfunc::max {*}$times]
+    }
+    dict for {leaf times} $leaves {
+        set own [tcl::mathfunc::max {*}$times]
+        foreach upper [dict get $uppers $leaf] {
+            dict set latest $upper [expr {max([dict get $latest $upper], $own)}]
+        }
+    }
+    return $latest
+}
+
 proc eco_clock_mean {times} {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
@@ -70,9 +114,7 @@ proc eco_clock_mean {times} {
 # Stages that bring a leaf's mean nearest the target, as many as its latest
 # sink allows (half a stage past the target at most). Negative: stages to
 # give back, only from chains that this stage added.
-proc eco_clock_stages {times target step} {
-    set mean [eco_clock_mean $times]
-    set latest [tcl::mathfunc::max {*}$times]
+proc eco_clock_stages {mean latest target step} {
     if {$mean > $target + $step / 2} {
         return [expr {-round(($mean - $target) / $step)}]
     }
@@ -150,12 +192,28 @@ set eco_clock_moves {}
 set eco_clock_leaves_now $eco_clock_before
 set eco_clock_added_total 0
 set eco_clock_removed_total 0
-foreach pass {1 2 3} {
+set eco_clock_uppers [eco_clock_uppers $eco_clock_before]
+set eco_clock_nested 0
+dict for {leaf above} $eco_clock_uppers {
+    if {[llength $above]} { incr eco_clock_nested }
+}
+puts "ECO clock: $eco_clock_nested of [dict size $eco_clock_uppers] leaves lie below another leaf"
+set eco_clock_order [lsort -integer -index 1 [lmap {leaf above} $eco_clock_uppers {list $leaf [llength $above]}]]
+foreach pass {1 2 3 4} {
     set added 0
     set removed 0
     set changed {}
-    dict for {leaf times} $eco_clock_leaves_now {
-        set stages [eco_clock_stages $times $eco_clock_target $eco_clock_step]
+    set latest_below [eco_clock_subtree_latest $eco_clock_leaves_now $eco_clock_uppers]
+    foreach entry $eco_clock_order {
+        set leaf [lindex $entry 0]
+        set times [dict get $eco_clock_leaves_now $leaf]
+        set shift 0
+        foreach upper [dict get $eco_clock_uppers $leaf] {
+            if {[dict exists $changed $upper]} { incr shift [dict get $changed $upper] }
+        }
+        set shift_ps [expr {$shift * $eco_clock_step}]
+        set stages [eco_clock_stages [expr {[eco_clock_mean $times] + $shift_ps}] \
+            [expr {[dict get $latest_below $leaf] + $shift_ps}] $eco_clock_target $eco_clock_step]
         if {$stages > 0} {
             set moved [eco_clock_add $leaf $stages]
             if {[string match core_clk_eco_delay_* [lindex $moved 0]]} {
@@ -197,12 +255,17 @@ foreach pass {1 2 3} {
         read_spef -corner $corner $::env(BUILD_DIR)/route_balanced.spef
     }
 
-    # The step is what the changed leaves moved, per stage
+    # The step is what the leaves moved, per stage at or above them
     set after [eco_clock_leaves]
     set moved 0.0
     set stages 0
-    dict for {leaf count} $changed {
-        set moved [expr {$moved + [eco_clock_mean [dict get $after $leaf]] - [eco_clock_mean [dict get $eco_clock_leaves_now $leaf]]}]
+    dict for {leaf times} $eco_clock_leaves_now {
+        set count [expr {[dict exists $changed $leaf] ? [dict get $changed $leaf] : 0}]
+        foreach upper [dict get $eco_clock_uppers $leaf] {
+            if {[dict exists $changed $upper]} { incr count [dict get $changed $upper] }
+        }
+        if {$count == 0} continue
+        set moved [expr {$moved + [eco_clock_mean [dict get $after $leaf]] - [eco_clock_mean $times]}]
         incr stages $count
     }
     if {$stages != 0} {
@@ -216,16 +279,17 @@ foreach pass {1 2 3} {
 set stream [open $reports/eco_clock_leaves.rpt w]
 puts $stream [format "core_clk leaves at SS on the route's extraction, target %.1f ps, %d delay buffers added, %d removed" \
     $eco_clock_target $eco_clock_added_total $eco_clock_removed_total]
-puts $stream [format "%8s %8s %8s %8s %6s  %s" before after min max sinks leaf]
+puts $stream [format "%8s %8s %8s %8s %6s  %-40s %s" before after min max sinks leaf "leaf above"]
 set rows {}
 dict for {leaf times} $eco_clock_leaves_now {
     set name [$leaf getName]
     set before [expr {[dict exists $eco_clock_before $leaf] ? [eco_clock_mean [dict get $eco_clock_before $leaf]] : 0.0}]
+    set upper [lindex [dict get $eco_clock_uppers $leaf] 0]
     lappend rows [list $before [eco_clock_mean $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
-        [llength $times] $name]
+        [llength $times] $name [expr {$upper eq "" ? "-" : [$upper getName]}]]
 }
 foreach row [lsort -real -index 1 $rows] {
-    puts $stream [format "%8.1f %8.1f %8.1f %8.1f %6d  %s" {*}$row]
+    puts $stream [format "%8.1f %8.1f %8.1f %8.1f %6d  %-40s %s" {*}$row]
 }
 close $stream
 file delete $reports/eco_clock.rpt
