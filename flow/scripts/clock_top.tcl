@@ -224,12 +224,42 @@ foreach net [$block getNets] {
     }
 }
 
+# Repair buffers on the tree
+# The builder's repair buffers long leaf nets (wire*, max_length*), and such a
+# leaf then drives a buffer, so the wide-leaf pass below skipped it. In
+# full-9 the operand gate's leaf 5 at x = 303 um reached two flops at
+# x = 83 and 92 um through two of them, arrived at 566.8 ps and set the
+# balance target 40 ps above full-7's. Each is taken out, its loads back on
+# its input net, so that the pass splits such a leaf.
+set repair_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match wire* [$inst getName]] && ![string match max_length* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    lappend repair_buffers $inst
+}
+foreach inst $repair_buffers {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+puts "Clock repair buffers taken out: [llength $repair_buffers]"
+
 # Wide leaves
 # The builder leaves some leaf buffers at a branch point of its tree rather
 # than among their flops, and some leaves take two groups of flops 60 um
 # apart. Their far pins then see over 60 ps of slew at TT. Each leaf buffer
 # moves to the middle of its flops, and a leaf wider than 30 um is split at
-# its widest gap, the far group taking a copy of the buffer.
+# its widest gap, the far group taking a copy of the buffer. A copy, and a
+# leaf that moves, is fed from whichever net that feeds a leaf of the same
+# tree passes nearest, so that it stays a leaf of that tree at the leaves'
+# depth without a long wire.
 proc sink_span {iterms} {
     set xs {}
     set ys {}
@@ -261,11 +291,44 @@ foreach net [$block getNets] {
     }
     if {[llength $sinks] > 1} { lappend wide_leaves [list [$driver getInst] $sinks] }
 }
+set leaf_feeds {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_(.*)$} [$inst getName] -> root]} continue
+    set feed [[$inst findITerm A] getNet]
+    if {$feed ne "NULL" && $feed ni [expr {[dict exists $leaf_feeds $root] ? [dict get $leaf_feeds $root] : {}}]} {
+        dict lappend leaf_feeds $root $feed
+    }
+}
+set wide_leaves [lmap leaf $wide_leaves {
+    lassign $leaf inst sinks
+    list $inst $sinks [expr {[regexp {^clkbuf_leaf_\d+_(.*)$} [$inst getName] -> root] ? $root : ""}]
+}]
+
+# Net of the candidates whose wire passes nearest to (x, y) um, by its pins
+# other than those of the instance to be fed
+proc nearest_net {nets x y inst} {
+    set best inf
+    set found ""
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            lassign [pin_xy $iterm] pin_x pin_y
+            set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set found $net
+            }
+        }
+    }
+    return $found
+}
+
 set split_count 0
 set moved_count 0
+set fed_count 0
 while {[llength $wide_leaves]} {
     set wide_leaves [lassign $wide_leaves leaf]
-    lassign $leaf inst sinks
+    lassign $leaf inst sinks root
     lassign [sink_span $sinks] span axis centre_x centre_y
     if {$span > 30.0 && [llength $sinks] > 1} {
         set sorted [lsort -real -index 0 [lmap iterm $sinks {list [lindex [pin_xy $iterm] $axis] $iterm}]]
@@ -282,17 +345,29 @@ while {[llength $wide_leaves]} {
         set far [lmap entry [lrange $sorted $cut end] {lindex $entry 1}]
         lassign [sink_span $far] far_span far_axis far_x far_y
         set input [[$inst findITerm A] getNet]
+        if {$root ne "" && [dict exists $leaf_feeds $root]} {
+            set input [nearest_net [dict get $leaf_feeds $root] $far_x $far_y $inst]
+        }
         set copy [clock_buffer clknet_split_[incr split_count] [[$inst getMaster] getName] $far_x $far_y $input $far]
-        lappend wide_leaves [list $inst $near] [list [[$copy getFirstOutput] getInst] $far]
+        lappend wide_leaves [list $inst $near $root] [list [[$copy getFirstOutput] getInst] $far $root]
         continue
     }
     lassign [$inst getLocation] x y
     if {abs($x / 1000.0 - $centre_x) + abs($y / 1000.0 - $centre_y) > 10.0} {
         place_at $inst $centre_x $centre_y
         incr moved_count
+        if {$root ne "" && [dict exists $leaf_feeds $root]} {
+            set feed [nearest_net [dict get $leaf_feeds $root] $centre_x $centre_y $inst]
+            set input [$inst findITerm A]
+            if {$feed ne [$input getNet]} {
+                $input disconnect
+                $input connect $feed
+                incr fed_count
+            }
+        }
     }
 }
-puts "Wide leaves: $split_count split, $moved_count leaf buffers moved to their flops"
+puts "Wide leaves: $split_count split, $moved_count leaf buffers moved to their flops, $fed_count of them fed from a nearer net"
 
 # SRAM taps
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the
@@ -339,9 +414,13 @@ proc clock_input {inst} {
 
 # Delay buffers are stacked where they are inserted, and legalizing spreads
 # them by a few um, so every measurement comes after legalizing. Arrivals are
-# measured on a short global route rather than on placement estimates: the
+# measured on a global route rather than on placement estimates: the
 # branches in the crowded north band and the west zone came out up to 60 ps
-# later on a global route than their estimates said, the spine's 11 ps.
+# later on a global route than their estimates said, the spine's 11 ps. The
+# route runs its congestion iterations to the end, as the route stage's does:
+# with three, it ended congested in every pass, and its detours moved leaves
+# by tens of ps from one pass to the next (full-9, top sinks 482.1 to 577.4 ps
+# after six passes against 501.1 to 560.0 ps with the full route).
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -350,7 +429,7 @@ proc clock_sink_arrivals {} {
     global tiles ram_pins tile_offset
     join_fences
     detailed_placement
-    global_route -congestion_iterations 3 -allow_congestion
+    global_route -congestion_iterations 100 -allow_congestion
     estimate_parasitics -global_routing
     lassign [::clock_arrival::measure core_clk] name pins means
     set arrivals {}
