@@ -269,6 +269,29 @@ foreach corner $corners {
     read_spef -corner $corner $::env(BUILD_DIR)/eco_route.spef
 }
 report_slack $reports/eco_routed.rpt $corners
+
+# The vt_swap sequence can also size a cell up (four in full-9), which then
+# overlaps its routed neighbours, and the final stage's placement check
+# stopped on two such overlaps. A cell whose footprint changed goes back to
+# its master from before the swaps.
+set swap_masters {}
+foreach inst [$block getInsts] {
+    dict set swap_masters [$inst getName] [$inst getMaster]
+}
+proc revert_resized {block masters} {
+    set reverted 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name]} continue
+        set old [dict get $masters $name]
+        set new [$inst getMaster]
+        if {$new eq $old || ([$new getWidth] == [$old getWidth] && [$new getHeight] == [$old getHeight])} continue
+        replace_cell $name [$old getName]
+        incr reverted
+    }
+    puts "ECO: $reverted cells sized by the swaps put back to their footprint"
+}
+
 global_route -start_incremental
 foreach round {1 2 3} {
     set setup [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]
@@ -277,6 +300,7 @@ foreach round {1 2 3} {
     if {$setup >= $eco_swap_margin && $hold >= $eco_swap_margin} break
     if {$setup < $eco_swap_margin} {
         repair_timing -setup -sequence vt_swap -setup_margin $eco_swap_margin
+        revert_resized $block $swap_masters
     }
     swap_for_hold $eco_swap_margin $eco_swap_margin
 }
