@@ -429,10 +429,20 @@ so no hold figure is given before that.
      - 
      - 
      - ed7ce7f
+   * - full-9
+     - both
+     - clean make signoff: tile SIGNOFF PASS; top's ECO balance no longer overshoots (sinks 480.8 to 571.9 ps) and no net is left unrouted, but a slow tree-stage leaf set the target at 551.8 ps, port registers 75.8 ps from the mean, hold -26.8 ps at FF after the reroute, and the final stage stopped on two overlaps from the swaps' upsizing
+     - +4.2
+     - 0.0
+     - -26.8
+     - 0 after extra iterations
+     - 0 in the ECO router's report
+     - 
+     - 161e609
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
 the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7,
 top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
 top-place-8 and top-cts-4), full-1.rst (the first clean ``make signoff``: tile-route-2,
 top-place-9, top-cts-5 and top-route-3), top-groute-3.rst (runs top-route-4
-and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst, function-1.rst, test-slot-1.rst, full-7.rst and full-8.rst beside this table.
+and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst, function-1.rst, test-slot-1.rst, full-7.rst, full-8.rst and full-9.rst beside this table.
