@@ -100,6 +100,13 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# The incremental global route starts ahead of the clock balance, so that
+# the nets of its delay chains get guides along with the repairs' nets.
+# Started after it in full-9, it left 45 chain nets without a guide, and the
+# complete global route that then gave them one moved every other net's
+# guide as well, where the reroute took 38 ps of hold at FF.
+global_route -start_incremental
+
 # The top's clock leaves balanced again on the route's extraction
 if {$level eq "ramona_mac"} {
     source flow/scripts/eco_clock.tcl
@@ -112,7 +119,6 @@ if {$level eq "ramona_mac"} {
 # leave a new, moved or resized cell are allowed, since those are what the
 # reroute below finds: a swapped pin or a removed buffer would keep its old
 # wires.
-global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
