@@ -139,10 +139,13 @@ foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 200
     lappend endpoints [get_full_name $pin]
 }
 foreach endpoint $endpoints {
-    set name eco_hold_$added
-    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [sta::find_pin $endpoint] -buffer_name $name \
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [sta::find_pin $endpoint] -buffer_name eco_hold_$added \
         -net_name eco_hold_net_$added
     incr added
+
+    # insert_buffer may add a number to the names it is given (full-10 found
+    # no eco_hold_0), so the new cell is taken as the driver of the endpoint.
+    set name [[[[sta::sta_to_db_pin [sta::find_pin $endpoint]] getNet] getFirstOutput] getInst] getName]
     foreach cell $delay_cells {
         replace_cell $name $cell
         set hold [worst_slack min FF -to [sta::find_pin $endpoint]]
