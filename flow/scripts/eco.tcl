@@ -145,7 +145,7 @@ foreach endpoint $endpoints {
 
     # insert_buffer may add a number to the names it is given (full-10 found
     # no eco_hold_0), so the new cell is taken as the driver of the endpoint.
-    set name [[[[sta::sta_to_db_pin [sta::find_pin $endpoint]] getNet] getFirstOutput] getInst] getName]
+    set name [[[[[sta::sta_to_db_pin [sta::find_pin $endpoint]] getNet] getFirstOutput] getInst] getName]
     foreach cell $delay_cells {
         replace_cell $name $cell
         set hold [worst_slack min FF -to [sta::find_pin $endpoint]]
