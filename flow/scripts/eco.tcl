@@ -253,13 +253,17 @@ if {[llength $unguided]} {
 }
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 
-# Nets the router left without wires, which the extraction would leave bare
-set open {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { lappend open [$net getName] }
+# Nets without wires, which the extraction would leave bare
+proc unrouted_nets {block} {
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { lappend names [$net getName] }
+    }
+    return $names
 }
+set open [unrouted_nets $block]
 puts "ECO: [llength $open] nets with two or more pins have no wires after the reroute"
 foreach name [lrange $open 0 19] { puts "ECO: no wires on $name" }
 
@@ -301,7 +305,10 @@ proc revert_resized {block masters} {
     puts "ECO: $reverted cells sized by the swaps put back to their footprint"
 }
 
-global_route -start_incremental
+# The swaps run outside an incremental global route. Inside one, its end
+# took the wires off every net of a swapped cell, and full-10's final
+# extraction had no parasitics for 71 drivers (the hand-off's flat session
+# stopped on them).
 foreach round {1 2 3} {
     set setup [expr {[sta::worst_slack_scene [sta::find_scene SS] max] * 1e12}]
     set hold [expr {[sta::worst_slack_scene [sta::find_scene FF] min] * 1e12}]
@@ -314,6 +321,9 @@ foreach round {1 2 3} {
     swap_for_hold $eco_swap_margin $eco_swap_margin
 }
 report_slack $reports/eco_swapped.rpt $corners
-global_route -end_incremental
+set open [unrouted_nets $block]
+if {[llength $open]} {
+    error "[llength $open] nets with two or more pins have no wires after the swaps: [lrange $open 0 19]"
+}
 write_db $::env(BUILD_DIR)/eco.odb
 file delete $::env(BUILD_DIR)/eco_route.odb
