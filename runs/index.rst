@@ -439,10 +439,20 @@ so no hold figure is given before that.
      - 0 in the ECO router's report
      - 
      - 161e609
+   * - full-10
+     - ``ramona_mac``
+     - clock tree to final stage on full-9's tile and placement (not a clean run): tree stage without the repair-buffered leaf (target 519.5 ps), ECO balance 515.4 to 541.0 ps at SS with port registers within 9.2 ps; after the ECO's reroute hold -34.7 ps at FF, and the swaps' incremental global route left 71 drivers without parasitics, so the hand-off stopped before sign-off
+     - +7.4
+     - 0.0
+     - -34.7
+     - 0 after extra iterations
+     - 0 in the ECO router's report
+     - 
+     - 47fb13b to f4614c4
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
 the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7,
 top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
 top-place-8 and top-cts-4), full-1.rst (the first clean ``make signoff``: tile-route-2,
 top-place-9, top-cts-5 and top-route-3), top-groute-3.rst (runs top-route-4
-and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst, function-1.rst, test-slot-1.rst, full-7.rst, full-8.rst and full-9.rst beside this table.
+and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst, function-1.rst, test-slot-1.rst, full-7.rst, full-8.rst, full-9.rst and full-10.rst beside this table.

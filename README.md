@@ -27,17 +27,16 @@ and M6 wires blue.*
 
 The design is **not signed off**. The tile `mac_tile` passes the full
 sign-off run on its routed layout (SIGNOFF PASS in tile-signoff-1, and in
-full-1, full-3, full-5 and full-6 from a clean checkout). In full-7 the top
-was built again from its clock tree with the closure fixes, on full-6's
-tile, floorplan and placement; this was not a clean `make signoff`. The
-top's sign-off run passed every check but slack, 29 in all, DRC, LVS,
-routing, IR, clocks, goals, faults and gate-level simulation among them,
-and slack failed only on a pending row that no longer had a miss under it
-(setup +11.2 ps at SS, hold +4.7 ps at FF). Flat timing across both levels
-passes in both modes at every corner. The project's own checks still miss
-two clock targets: skew over all sinks at SS (101.9 ps against 100 ps) and
-the top's port registers (30.9 ps at SS and 34.0 ps at FF from the mean,
-against 30 ps). See Status and `signoff/pending`.
+full-1, full-3, full-5, full-6, full-8 and full-9 from a clean checkout). The
+top's last sign-off run was full-7's (not a clean build), which passed every
+check but slack, 29 in all, DRC, LVS, routing, IR, clocks, goals, faults and
+gate-level simulation among them, with setup +11.2 ps at SS and hold +4.7 ps
+at FF; the own checks then missed skew over all sinks (101.9 ps against
+100 ps) and the top's port registers (30.9 and 34.0 ps against 30 ps). The
+clock tree has since been rebuilt and balanced again in the ECO stage
+(full-8 to full-10), which brings the port registers within the limit in the
+final stage's report, but the top now misses hold at FF after the ECO, and
+its sign-off has not run on the new tree. See Status and `signoff/pending`.
 
 ## Targets and measured results
 
@@ -150,23 +149,23 @@ simulation of all 20 chains.
 
 Open, in the order they will be taken up:
 
-- The top's clock tree is balanced on the tree stage's short global route.
-  On full-7's final extraction its leaves arrived from 73 ps earlier to
-  8 ps later than that estimate, so the top's registers spread over 96.5 ps
-  at SS (76.8 ps in full-6). That leaves skew over all sinks at 101.9 ps at
-  SS against 100 ps, and the top's port registers 30.9 ps (SS) and 34.0 ps
-  (FF) from the mean against 30 ps. The next step balances the leaves again
-  in the ECO stage, on the route's extraction, ahead of its repairs and its
-  reroute of every net (runs/full-7.rst).
-- One complete `make signoff` from a clean checkout with these fixes, and
-  SIGNOFF PASS at the top in it. full-8 (ed7ce7f) was that run: the tile
-  signed off again (SIGNOFF PASS, outline goal met), and the ECO stage's
-  new balance put the top's port registers within 11.2 ps (SS) and 17.2 ps
-  (FF) of the mean, but its first pass overshot some leaves by up to 80 ps
-  (sinks 498.2 to 586.4 ps at SS), which left 39 hold misses at FF
-  (-17.9 ps) after the ECO, and the hand-off's flat session then stopped on
-  100 drivers without parasitics, so the top's sign-off did not run
-  (runs/full-8.rst). The balance must cap each leaf's added delay, and the
-  unextracted drivers must be found, before the next clean run.
-- Release 1.0: `signoff run --release` at both levels, once that run has
-  passed.
+- Hold at FF on the top after the ECO stage. The ECO repairs on the route's
+  extraction and then routes every net again from its guide, and that
+  reroute moved hold by up to 38 ps (full-9) from what the repair had left.
+  In full-10 (the top from its clock tree on full-9's tile and placement)
+  the final stage read hold -34.7 ps at FF and -15.4 ps at SS, setup
+  +7.4 ps at SS. Branches balanced at SS with long chains of delay buffers
+  also arrive early at FF against branches whose delay is wire, which the
+  repair has to make up (runs/full-9.rst, runs/full-10.rst).
+- The ECO's threshold swaps ran inside an incremental global route whose end
+  took the wires off every net of a swapped cell, so full-10's final
+  extraction had no parasitics for 71 drivers and the hand-off's flat
+  session stopped before the top's sign-off and the own checks. 40804af
+  runs the swaps outside it and stops the stage if a net is left without
+  wires; not yet run.
+- The clock targets that the own scripts judge over both levels (skew over
+  all sinks, port registers) were last measured in full-7. In full-10's
+  final stage the top's own sinks spread over 69.4 ps at SS and its port
+  registers lay within 12.6 ps (SS) and 26.3 ps (FF) of the mean.
+- One complete `make signoff` from a clean checkout with SIGNOFF PASS at
+  both levels, then release 1.0 (`signoff run --release` at both levels).
