@@ -128,7 +128,10 @@ The hand-off's flat session stopped::
     FAIL flat session not loaded: 71 drivers with loads have no parasitics
 
 ``u_packer/_3112_`` drives ``net672``, which the final SPEF names in its map
-but gives no section. These are the nets of the cells swapped after the
+but gives no section. A count on the final database found 71 nets with two
+or more pins and no wires (``net580``, ``net362``, ``net672``,
+``preload_values[200]`` and more), where the ECO's own check right after
+its reroute had found none. These are the nets of the cells swapped after the
 reroute, on the ``out_ready`` path among them. 40804af runs the swaps
 outside the incremental global route and stops the ECO stage if any net has
 no wires. ``make`` ended with exit status 2 at 20:57, so the top's sign-off
