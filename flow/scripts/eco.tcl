@@ -5,8 +5,6 @@ source flow/scripts/corners.tcl
 
 set level $::env(LEVEL)
 read_db $::env(BUILD_DIR)/route.odb
-set ::clock_tree_built 1
-read_sdc constraints/${level}_flow.sdc
 source $platform/setRC.tcl
 source flow/$level/settings.tcl
 set_dont_use $::env(DONT_USE)
@@ -92,6 +90,17 @@ exec env EXTRACT_DB=route openroad -exit -no_init -threads [ord::thread_count] f
 foreach corner $corners {
     read_spef -corner $corner $::env(BUILD_DIR)/route.spef
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks from the timing when it is read, so it is read once the
+# extracted parasitics are in. Read ahead of them in full-10, its input
+# budgets' early reference at FF stood at 288.1 ps, against 298.5 ps on the
+# same wires read in sign-off's order, so hold on input paths looked 10 ps
+# worse than sign-off finds it. The ECO's clock balance moves the mean by a
+# few ps after this; OpenSTA can't replace an input delay with a reference
+# pin, so the choice stands for the session.
+set ::clock_tree_built 1
+read_sdc constraints/${level}_flow.sdc
 report_slack $reports/eco_before.rpt $corners
 
 # Cells, places and masters, taken before each round's repair

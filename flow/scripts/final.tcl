@@ -4,8 +4,6 @@ source flow/scripts/corners.tcl
 
 set level $::env(LEVEL)
 read_db $::env(BUILD_DIR)/eco.odb
-set ::clock_tree_built 1
-read_sdc constraints/${level}_flow.sdc
 source $platform/setRC.tcl
 set reports $::env(BUILD_DIR)/reports
 
@@ -40,6 +38,11 @@ write_spef $::env(BUILD_DIR)/final.spef
 foreach corner $corners {
     read_spef -corner $corner $::env(BUILD_DIR)/final.spef
 }
+
+# The port budgets' reference register is picked from the timing when the
+# SDC is read, so it is read on the extracted parasitics, as sign-off does.
+set ::clock_tree_built 1
+read_sdc constraints/${level}_flow.sdc
 
 # Routed timing
 foreach corner $corners {

@@ -5,7 +5,15 @@ source flow/scripts/corners.tcl
 
 set level $::env(LEVEL)
 read_db $::env(BUILD_DIR)/cts.odb
-set ::clock_tree_built 1
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks from the timing at the moment it is read. Read before
+# the parasitics, it picks another register than sign-off does on the
+# extracted wires: in full-10's ECO, the input budgets' early reference at FF
+# stood at 288.1 ps against 298.5 ps on the same wires read in sign-off's
+# order, so hold on input paths looked 10 ps worse than it is. The clocks and
+# ports are read here without the tree's latencies, for the global route to
+# know the clock nets, and again once the route gives parasitics.
 read_sdc constraints/${level}_flow.sdc
 source $platform/setRC.tcl
 source flow/$level/settings.tcl
@@ -19,6 +27,8 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/${level}_flow.sdc
 file delete $reports/global_route_clock.rpt
 foreach clock [all_clocks] {
     report_clock_arrivals [get_name $clock] $reports/global_route_clock.rpt
