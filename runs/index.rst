@@ -449,10 +449,30 @@ so no hold figure is given before that.
      - 0 in the ECO router's report
      - 
      - 47fb13b to f4614c4
+   * - eco-4
+     - ``ramona_mac``
+     - ECO stage in rounds on full-10's routed top: round 1's reroute left setup -16.9 and hold -18.8 at FF, round 2 repaired them with 119 cells; its reroute was killed by the kernel (memory, beside full-11)
+     - -16.9 after round 1
+     - 
+     - -18.8 after round 1
+     - 
+     - 
+     - 
+     - 9476354
+   * - full-11
+     - both
+     - clean ``make signoff``: tile SIGNOFF PASS; top ECO in two rounds, final +13.1 setup, +5.3 hold at FF; top sign-off failed only on a stale pending row, and passed on the same build once the row was removed; own checks miss flat hold (-8.4 at FF) and insertion delay (652.2 ps at SS)
+     - +13.1
+     - 0.0
+     - +5.3
+     - 0
+     - 0 in the ECO router's report; sign-off drc passes
+     - 61,227 um², 64%
+     - f5672b3 (pending row d646181)
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
 the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7,
 top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
 top-place-8 and top-cts-4), full-1.rst (the first clean ``make signoff``: tile-route-2,
 top-place-9, top-cts-5 and top-route-3), top-groute-3.rst (runs top-route-4
-and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst, function-1.rst, test-slot-1.rst, full-7.rst, full-8.rst, full-9.rst and full-10.rst beside this table.
+and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst, function-1.rst, test-slot-1.rst, full-7.rst, full-8.rst, full-9.rst, full-10.rst, eco-4.rst and full-11.rst beside this table.

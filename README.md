@@ -11,52 +11,52 @@ against an expected value; a mismatch retires the column for good and raises
 streams, the descriptor scoreboard, seven SRAM macros and an AHB-Lite register
 slave on its own clock.
 
-![Routed top level, run full-6](doc/images/ramona_mac_routed.png)
+![Routed top level, run full-11](doc/images/ramona_mac_routed.png)
 
-*The top level of run full-6 after its ECO stage, drawn from its final DEF by
+*The top level of run full-11 after its ECO stage, drawn from its final DEF by
 `scripts/layout_picture.py`. It shows tiles 0 to 7, the spine's SRAMs (A0 and
 A1 activation banks, W0 and W1 weight banks, O0 and O1 output FIFO), the
 pattern store P, the north and south bands and the west zone. Placed cells are
 grey, M6 wires blue and M7 wires green.*
 
-![Routed tile, run full-6](doc/images/mac_tile_routed.png)
+![Routed tile, run full-11](doc/images/mac_tile_routed.png)
 
-*The tile `mac_tile` of run full-6, drawn the same way. Its eight lanes are
+*The tile `mac_tile` of run full-11, drawn the same way. Its eight lanes are
 shaded blue and green in turn, the test wrapper is orange, signal pins are red
 and M6 wires blue.*
 
-The design is **not signed off**. The tile `mac_tile` passes the full
-sign-off run on its routed layout (SIGNOFF PASS in tile-signoff-1, and in
-full-1, full-3, full-5, full-6, full-8 and full-9 from a clean checkout). The
-top's last sign-off run was full-7's (not a clean build), which passed every
-check but slack, 29 in all, DRC, LVS, routing, IR, clocks, goals, faults and
-gate-level simulation among them, with setup +11.2 ps at SS and hold +4.7 ps
-at FF; the own checks then missed skew over all sinks (101.9 ps against
-100 ps) and the top's port registers (30.9 and 34.0 ps against 30 ps). The
-clock tree has since been rebuilt and balanced again in the ECO stage
-(full-8 to full-10), which brings the port registers within the limit in the
-final stage's report, but the top now misses hold at FF after the ECO, and
-its sign-off has not run on the new tree. See Status and `signoff/pending`.
+The design is **not signed off**. In full-11, a clean `make signoff` of
+f5672b3, both levels pass the sign-off command: the tile with SIGNOFF PASS
+(28 passed, setup +26.8 ps at SS, hold +7.0 ps at FF), the top with every
+check but slack passing, and slack failing only on a `signoff/pending` row
+for a hold miss that full-11 had closed; with that row removed (d646181),
+the top's sign-off run on the same build gave SIGNOFF PASS (setup
++13.1 ps at SS, hold +5.3 ps at FF). Two of the project's own checks miss
+and stand in `signoff/pending`: flat timing across both levels reads hold
+-8.4 ps at FF on tile 7's drain outputs, which the tile's FF view shows
+17 ps later than the flat netlist does, and the `core_clk` insertion delay
+over all sinks reads 652.2 ps at SS against 595 ps. Release 1.0 has not
+been made. See Status and `runs/full-11.rst`.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +25.3 ps (full-6); top +11.2 ps in its sign-off run, and +11.2 ps in flat timing across both levels (full-7) | full-6 (6f5f71f), full-7 (5b7daf5) |
-| hold at FF | >= 0 | tile +6.9 ps (full-6); top +4.7 ps in its sign-off run, +1.5 ps in flat timing (full-7) | full-6, full-7 |
+| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +26.8 ps; top +13.1 ps in its sign-off run, and +13.1 ps in flat timing across both levels | full-11 (f5672b3) |
+| hold at FF | >= 0 | tile +7.0 ps; top +5.3 ps in its sign-off run; flat timing -8.4 ps at FF and -7.9 ps at SS (a miss, on tile 7's drain outputs) | full-11 |
 | sustained throughput, test slots included | >= 56 MACs per cycle | 56.000 | bench `workload`, 55330bc |
 | results with four test slots against none | same words, same cycles | equal over 2,275 words in the same cycles, columns 7, 0, 1 and 2 tested and passed, `safety_fault` low, on RTL and in sign-off's gate-level runs of full-7's synthesized and final netlists | test-slot-1, full-7 |
 | back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 55330bc |
 | activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 55330bc |
-| clock insertion delay from the `core_clk` pin | <= 595 ps | 554.8 ps at SS and 353.7 ps at FF over all sinks of both levels (`scripts/clock_insertion.tcl`) | full-7 |
-| clock skew over all sinks | <= 100 ps | 101.9 ps at SS (a miss) and 90.2 ps at FF over all sinks of both levels; full-6 had 82.9 ps and 80.7 ps | full-7 |
-| port registers from their level's mean arrival | <= 30 ps | tile 10.4 ps at SS, 11.8 ps at FF (full-6, final stage's report); top 30.9 ps at SS and 34.0 ps at FF (a miss, `scripts/port_registers.tcl`; full-6 had 24.9 ps and 39.9 ps), within sign-off's clocks check (16 of 16) | full-6, full-7 |
-| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31% (full-6); top 1.86% at most (full-7) | full-6, full-7 |
-| SLVT share of cells | <= 35% | 0.53% of 241,181 cells (final top, eight final tiles), `scripts/slvt_share.py` | full-7 |
-| outline | top at most 96,620 um², tile 5,900 um² | top 431.12 x 224.1 um = 96,614 um² (sign-off goals pass); tile 35.10 x 168 um = 5,897 um² | full-7, full-6 |
+| clock insertion delay from the `core_clk` pin | <= 595 ps | 652.2 ps at SS (a miss) and 396.7 ps at FF over all sinks of both levels (`scripts/clock_insertion.tcl`); full-7 had 554.8 ps at SS | full-11 |
+| clock skew over all sinks | <= 100 ps | 95.2 ps at SS and 51.8 ps at FF over all sinks of both levels | full-11 |
+| port registers from their level's mean arrival | <= 30 ps | tile 9.9 ps at SS, 11.4 ps at FF (final stage's report); top 15.4 ps at SS and 18.3 ps at FF (`scripts/port_registers.tcl`), within sign-off's clocks check | full-11 |
+| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top 1.87% at most (VSS), 1.80% on VDD | full-11 |
+| SLVT share of cells | <= 35% | 0.58% of 244,590 cells (final top, eight final tiles), `scripts/slvt_share.py` | full-11 |
+| outline | top at most 96,620 um², tile 5,900 um² | top 431.12 x 224.1 um = 96,614 um²; tile 35.10 x 168 um = 5,897 um² (sign-off goals pass at both levels) | full-11 |
 | tile starting utilization | 57% | 56.9% after the scan swap, 64.2% routed | tile-route-1 |
 | tile cells (estimate 26,000) | size limit 52,000 x 1.5 | 22,353 after synthesis | tile-signoff-1 |
-| top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,972 after synthesis (sign-off size check passes) | full-6 |
+| top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,972 after synthesis (sign-off size check passes) | full-11 |
 | RTL line and branch coverage | >= 90% | 99.1% lines, 98.7% branches | signoff coverage, function-1 |
 | mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20 control; 3 survivors, each with its reason in function-1 | signoff mutants, function-1 |
 
@@ -105,8 +105,9 @@ levels in `build/handoff/`, each read back once, with a manifest.
 Stages by level, each saving a database under `build/LEVEL/` and rerun only
 when the content of its inputs changes: `synth`, `floorplan`, `pdn`, `scan`,
 `global_place`, `place`, `stitch`, `cts`, `route`, `eco` (slew, setup and hold repair on the
-routed layout with extracted parasitics, a route of every net from its
-guide, then threshold swaps judged on that route's own extraction) and
+routed layout with extracted parasitics and a route of every net from its
+guide, in up to three rounds, each repairing on the last route's own
+extraction, then threshold swaps) and
 `final` (for example
 `make build/mac_tile/cts.odb`), then `make mac_tile-gds`,
 `mac_tile-views-final` and `ramona_mac-gds`. The top is built on the routed
@@ -139,7 +140,7 @@ for sign-off, the test-slot comparison on RTL and on the final netlist,
 constraints for both modes at both levels, the floorplan check, the
 four-state reset simulation, the hand-off views built by make, and the tile
 from synthesis to GDS and hand-off views with SIGNOFF PASS (tile-signoff-1,
-and again in full-1, full-3, full-5 and full-6 from a clean checkout). In
+and again in full-1, full-3, full-5, full-6, full-9 and full-11 from a clean checkout). In
 full-7 the top's clock gates are fed from where their flops are, the route
 stage's hold repair keeps setup in hand, and the ECO stage judges its
 repairs on its own route's extraction. Its setup and hold now pass at every
@@ -147,25 +148,26 @@ corner in sign-off and in flat timing, as do DRC, LVS, routing, IR (1.86% at
 most), clocks, goals, faults, gate-level simulation and the scan shift
 simulation of all 20 chains.
 
+In full-11 (clean, f5672b3) the ECO repairs in rounds on its own routed
+wires: the first reroute took 25 ps of setup and 10 ps of hold from the
+repair, the second round mended that with 68 cells, and its reroute moved
+slack by under 3 ps. The top's sign-off passes on that build, as do the
+own checks for the port registers (15.4 ps at SS, 18.3 ps at FF), skew
+over all sinks (95.2 ps at SS), the SLVT share, the floorplan, the scan
+shift of all chains at both levels and the four-state reset.
+
 Open, in the order they will be taken up:
 
-- Hold at FF on the top after the ECO stage. The ECO repairs on the route's
-  extraction and then routes every net again from its guide, and that
-  reroute moved hold by up to 38 ps (full-9) from what the repair had left.
-  In full-10 (the top from its clock tree on full-9's tile and placement)
-  the final stage read hold -34.7 ps at FF and -15.4 ps at SS, setup
-  +7.4 ps at SS. Branches balanced at SS with long chains of delay buffers
-  also arrive early at FF against branches whose delay is wire, which the
-  repair has to make up (runs/full-9.rst, runs/full-10.rst).
-- The ECO's threshold swaps ran inside an incremental global route whose end
-  took the wires off every net of a swapped cell, so full-10's final
-  extraction had no parasitics for 71 drivers and the hand-off's flat
-  session stopped before the top's sign-off and the own checks. 40804af
-  runs the swaps outside it and stops the stage if a net is left without
-  wires; not yet run.
-- The clock targets that the own scripts judge over both levels (skew over
-  all sinks, port registers) were last measured in full-7. In full-10's
-  final stage the top's own sinks spread over 69.4 ps at SS and its port
-  registers lay within 12.6 ps (SS) and 26.3 ps (FF) of the mean.
-- One complete `make signoff` from a clean checkout with SIGNOFF PASS at
-  both levels, then release 1.0 (`signoff run --release` at both levels).
+- Flat hold in the functional mode: -8.4 ps at FF, -7.9 ps at SS and
+  -1.2 ps at TT, on tile 7's drain outputs into `u_drain/gen_chain[7]`.
+  The top's timing on the tile's FF view reads the same path at +8.6 ps:
+  the view's arc from `core_clk` to `drain_data[208]` brings the data
+  17 ps later than the flat netlist's path, against the 8 ps hold margin
+  that the top's ECO keeps. The cause in the view is not yet found.
+- Clock insertion delay over all sinks: 652.2 ps at SS against 595 ps
+  (full-7: 554.8 ps). The top's tree came out about 40 ps later than
+  full-10's, its slowest leaves being the `u_remap/operand_clk` gate's, and
+  the ECO's balance, whose target lies 15 ps before the slowest leaf,
+  brought every leaf up to them.
+- Release 1.0 (`signoff run --release` at both levels), after one complete
+  `make signoff` from a clean checkout in which every own check passes.
