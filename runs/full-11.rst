@@ -102,7 +102,18 @@ The only failing item was signoff/pending's row for full-10's hold miss,
 which full-11 had closed. d646181 removed that row (and the met
 port-register row), and the top's sign-off was run again on the same
 build (``signoff run signoff/ramona_mac.toml -j 11 --record`` in the
-clone, with signoff/pending of d646181); its result is below.
+clone, with signoff/pending of d646181), from 01:15 to 01:45 UTC::
+
+    PASS  ir           2 of 2 items passed, 723 s
+    PASS  drc          3 of 3 items passed, 1293 s
+    figures: ... setup_slack_ns=0.013052 hold_slack_ns=0.005333 timed_endpoints=39570 exceptions=10 excepted_endpoints=1248 max_delays_ns=0.938
+    SIGNOFF PASS ramona_mac: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Static IR drop read 1.80% on VDD and 1.87% on VSS (limit 2.5%); the
+port registers lay within 15.4 ps (SS), 13.5 ps (TT) and 18.3 ps (FF) of
+their mean in sign-off's clocks check; the gate-level runs of all twelve
+bench runs passed on the synthesized and the final netlists. runs/signoff.csv
+holds this run's figures for the top and make's run's for the tile.
 
 Own checks
 ----------
