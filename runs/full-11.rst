@@ -149,8 +149,14 @@ the data reaches the register's D at 404.5 ps. In flat timing the launch
 register inside the tile is clocked at 310.0 ps, and the flop, an inverter
 and the output buffer bring the data to D at 387.4 ps. So the tile's FF
 view hides 17 ps of hold at the top, twice what the ECO's 8 ps margin
-allows for. Why the view's early arc is that much longer was not found in
-this session.
+allows for. In the tile alone at FF (its final database and SPEF, the
+flow SDC read as for the views), the path from ``core_clk`` to
+``drain_data[208]`` arrives at 185.3 ps early and 216.6 ps late, with the
+SDC's 5% derates. The view's arc, 200.7 ps at the top with the top's early
+derate applied, lies between the two: the view does not carry the early
+path, so the top's hold through a tile output counts a later arrival than
+flat timing does. How ``write_timing_model`` forms the arc was not read in
+this session; a fix has to make the top's hold repair see the early path.
 
 The insertion miss follows from the tree: the top's sinks reach 609.9 ps at
 SS in the final stage, and the own script, which takes the late arrival,

@@ -163,7 +163,9 @@ Open, in the order they will be taken up:
   The top's timing on the tile's FF view reads the same path at +8.6 ps:
   the view's arc from `core_clk` to `drain_data[208]` brings the data
   17 ps later than the flat netlist's path, against the 8 ps hold margin
-  that the top's ECO keeps. The cause in the view is not yet found.
+  that the top's ECO keeps. In the tile alone that path arrives at 185.3 ps
+  early and 216.6 ps late at FF, and the view's arc lies between the two,
+  so the top's hold repair does not see the early path.
 - Clock insertion delay over all sinks: 652.2 ps at SS against 595 ps
   (full-7: 554.8 ps). The top's tree came out about 40 ps later than
   full-10's, its slowest leaves being the `u_remap/operand_clk` gate's, and
