@@ -8,13 +8,13 @@ The block runs on ``core_clk`` at 1.066 GHz, with an AHB-Lite slave on
 ``fabric_clk`` at 400 MHz. The ports and registers are specified in
 *Ramona-MAC interface*, and the design in *Ramona-MAC specification*.
 
-The figures in these notes come from run full-6 (commit 6f5f71f), the latest
-complete build of both levels, unless another run is named. The tile passed
-sign-off in that run. The top has not been signed off, because it misses
-setup by 15.7 ps at SS and hold by 1.0 ps at FF on one endpoint each (see
-Open items). Since full-6 the top's clock tree has changed in the flow and
-the scan inputs' functional budget has been lowered from 300 ps to 250 ps,
-so a new build will give figures of its own.
+The figures in these notes come from run full-11 (commit f5672b3), a clean
+build of both levels, where a section names it; sections that name full-6
+(commit 6f5f71f) still give that run's figures. In full-11 both levels pass
+the sign-off command (the top once a stale pending row was removed, on the
+same build), but two of the project's own checks miss: flat hold across both
+levels (-8.4 ps at FF) and the insertion delay at SS (see Open items). So
+the block is not yet signed off.
 
 Views
 -----
@@ -196,8 +196,9 @@ Clocks
 ``core_clk`` is the LPDDR5-8533 command clock (0.938 ns). The chip's clock
 spine delivers it at the middle of the north edge and balances this block
 against its neighbours without adding delay. The block meets the spine with
-the insertion delay and skew below, measured on full-6's final netlists and
-SPEF of both levels with ``scripts/clock_insertion.tcl``. A sink is a
+the insertion delay and skew below, measured on full-11's final netlists and
+SPEF of both levels with ``scripts/clock_insertion.tcl`` (SS and FF in the
+run's own checks, TT by the same script on the same files afterwards). A sink is a
 register clock pin or an SRAM clock pin, 36,345 in all (8,218 top registers,
 7 SRAM clock pins and 3,515 registers in each tile). Each sink takes the late
 arrival of the rising edge, with the 5% late derate and a
@@ -213,29 +214,30 @@ arrival of the rising edge, with the 5% late derate and a
      - FF
      - limit
    * - earliest arrival
-     - 484.9 ps
-     - 363.0 ps
-     - 287.6 ps
+     - 557.0 ps
+     - 421.1 ps
+     - 344.9 ps
      -
    * - latest arrival (insertion delay)
-     - 567.7 ps
-     - 437.3 ps
-     - 368.3 ps
+     - 652.2 ps, a miss
+     - 479.0 ps
+     - 396.7 ps
      - 595 ps at SS
    * - mean arrival
-     - 519.9 ps
-     - 394.5 ps
-     - 324.0 ps
+     - 588.4 ps
+     - 446.5 ps
+     - 366.5 ps
      -
    * - skew (latest minus earliest)
-     - 82.9 ps
-     - 74.3 ps
-     - 80.7 ps
+     - 95.2 ps
+     - 57.8 ps
+     - 51.8 ps
      - 100 ps
 
-The clock-tree-path arcs in the top's Liberty carry neither the derate nor
-the pin's driver and read 415.7 to 514.8 ps for the rising edge at SS. The
-spine should balance against the table above.
+In full-6 the clock-tree-path arcs in the top's Liberty, which carry neither
+the derate nor the pin's driver, read 415.7 to 514.8 ps for the rising edge
+at SS; full-11's were not read. The spine should balance against the table
+above.
 
 The port budgets count from the mean arrival of the top's registers, each
 taken midway between its early and late arrival. ``scripts/port_registers.tcl``
@@ -250,15 +252,12 @@ the mean at SS and FF.
    * - ``core_clk``, the top's 8,218 registers
      - SS
      - FF
-   * - mean arrival
-     - 493.7 ps
-     - 300.9 ps
-   * - port registers, farthest from the mean
-     - 24.9 ps (``out_data[14]``, early)
-     - 39.9 ps (``scan_in[18]``, late), a miss
-   * - functional port registers, farthest from the mean
-     - 24.9 ps
-     - 17.8 ps (``core_rst_n``, early)
+   * - mean arrival (full-11)
+     - 571.1 ps
+     - 346.0 ps
+   * - port registers, farthest from the mean (full-11)
+     - 15.4 ps (``in_data[70]``, late)
+     - 18.3 ps (``scan_in[18]``, late)
 
 The FF miss is ``u_drain/gen_chain[6].word[87]``, the first flop of chain 18.
 Its port is used in the ``shift`` mode only, where it has 3 ns.
@@ -422,7 +421,7 @@ following pattern.
 ``make bumps`` writes the feed points from the top's power grid. The limit
 is 3% static IR drop per rail, measured from the bumps, of which the top grid
 takes 2.5% and the grid inside each tile 0.5%. Any drop in the chip before
-the bumps is outside this budget. The sign-off runs of full-6 read the
+the bumps is outside this budget. The sign-off runs of full-11 read the
 following, with the worst drop at the SRAMs of the spine.
 
 .. list-table::
@@ -435,11 +434,11 @@ following, with the worst drop at the SRAMs of the spine.
      - limit
    * - ``ramona_mac``
      - ``VDD``
-     - 1.79% (12.5 mV)
+     - 1.80% (12.6 mV)
      - 2.5%
    * - ``ramona_mac``
      - ``VSS``
-     - 1.86% (13.0 mV)
+     - 1.87% (13.1 mV)
      - 2.5%
    * - ``mac_tile``
      - both
@@ -561,48 +560,44 @@ Limits and results
 
    * - item
      - limit
-     - full-6
+     - full-11
    * - ``core_clk`` setup at SS (0.63 V, 100 C) with 5% OCV
      - 0.938 ns, slack at least 0
-     - tile +25.3 ps, top -15.7 ps
+     - tile +26.8 ps, top +13.1 ps, flat across both levels +13.1 ps
    * - hold at FF
      - slack at least 0
-     - tile +6.9 ps, top -1.0 ps
+     - tile +7.0 ps, top +5.3 ps; flat across both levels -8.4 ps, a miss
    * - insertion delay, ``core_clk`` pin to any sink, SS
      - at most 595 ps
-     - 567.7 ps
+     - 652.2 ps, a miss
    * - clock skew over all sinks
      - at most 100 ps
-     - 82.9 ps at SS, 80.7 ps at FF
+     - 95.2 ps at SS, 51.8 ps at FF
    * - port registers from the mean, SS and FF
      - within 30 ps
-     - 24.9 ps at SS, 39.9 ps at FF
+     - 15.4 ps at SS, 18.3 ps at FF
    * - static IR drop per rail
      - at most 3% (2.5% top, 0.5% tile)
-     - top 1.79% on ``VDD`` and 1.86% on ``VSS``, tile 0.31%
+     - top 1.80% on ``VDD`` and 1.87% on ``VSS``, tile 0.31%
    * - SLVT cells
      - at most 35%
-     - 0.49% of 241,256 cells
+     - 0.58% of 244,590 cells
    * - sustained throughput, test slots included
      - 56 MACs per cycle
-     - 56.000 on the final netlist (run test-slot-1)
+     - 56.000 on full-6's final netlist (run test-slot-1); full-11's gate-level runs of the same bench run pass
 
 Open items
 ----------
 
-The top is not signed off. These misses of full-6 are open.
+The block is not signed off. These misses of full-11 are open.
 
-* Setup at SS, -15.7 ps on one endpoint, ``out_ready`` to
-  ``u_packer/slot_count[0]``. At the pin, ``out_ready`` would have met
-  setup with at most 454 ps outside the block instead of the 470 ps of its
-  budget.
-* Hold at FF, -1.0 ps between ``u_drain`` chains 7 and 6 (word 242), inside
-  the block.
-* Flat timing across both levels, setup -6.5 ps at SS on the same
-  ``out_ready`` endpoint and hold -1.0 ps at FF on the same ``u_drain``
-  endpoint. Under the former 300 ps budget ``scan_in[0]`` also missed by
-  6.4 ps into tile 0. That budget is now 250 ps, and flat timing has not
-  been run again with it.
-* Port registers at FF, 39.9 ps from the mean against the specification's
-  30 ps, on the first flop of chain 18 (see Clocks).
-* SIGNOFF PASS at the top.
+* Flat hold across both levels in the functional mode: -8.4 ps at FF,
+  -7.9 ps at SS and -1.2 ps at TT, on tile 7's drain outputs into
+  ``u_drain/gen_chain[7]``. The tile's FF view carries an arc to these
+  outputs between the tile's early and late paths (185.3 and 216.6 ps to
+  ``drain_data[208]`` in the tile alone), so the top's own timing, on the
+  views, reads +8.6 ps on the same path. An integrator who times the block
+  by its Liberty views sees the same optimism on paths out of the tiles.
+* Insertion delay at SS, 652.2 ps against 595 ps over all sinks of both
+  levels (skew 95.2 ps passes).
+* Release 1.0.
