@@ -155,8 +155,13 @@ flow SDC read as for the views), the path from ``core_clk`` to
 SDC's 5% derates. The view's arc, 200.7 ps at the top with the top's early
 derate applied, lies between the two: the view does not carry the early
 path, so the top's hold through a tile output counts a later arrival than
-flat timing does. How ``write_timing_model`` forms the arc was not read in
-this session; a fix has to make the top's hold repair see the early path.
+flat timing does. The view's table for that pin reads 212.5 ps at 5.76 fF
+(fall 213.1 ps). A second FF view written from the same session with
+``set_timing_derate -late 0.95`` added came out with the same table to the
+last digit, so ``write_timing_model`` takes no derate, and its arc is the
+late path's undrated delay. A fix has to make the top's hold repair see the
+early path (a view for hold written from it, or a margin on paths out of
+the tiles that this gap sets); none was run in this session.
 
 The insertion miss follows from the tree: the top's sinks reach 609.9 ps at
 SS in the final stage, and the own script, which takes the late arrival,
