@@ -159,7 +159,7 @@ flat timing does. The view's table for that pin reads 212.5 ps at 5.76 fF
 (fall 213.1 ps). A second FF view written from the same session with
 ``set_timing_derate -late 0.95`` added came out with the same table to the
 last digit, so ``write_timing_model`` takes no derate, and its arc is the
-late path's undrated delay. A fix has to make the top's hold repair see the
+late path's delay without derates. A fix has to make the top's hold repair see the
 early path (a view for hold written from it, or a margin on paths out of
 the tiles that this gap sets); none was run in this session.
 
