@@ -29,6 +29,17 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 
+# The tile's views give each arc the late path's delay without derates, since
+# write_timing_model takes none, and the early path through the same cells is
+# faster. In full-11, hold through each of the 2,128 tile outputs read 20 ps
+# (FF), 27 ps (TT) and 37 ps (SS) better on the views than in flat timing at
+# most, 8.3 to 9.5% of the arc. So the tiles' arcs get 0.83 early, in place
+# of 0.95. Flat timing reads no tile view, and nothing is derated here then.
+set tile_views [get_lib_cells -quiet */mac_tile]
+if {[llength $tile_views]} {
+    set_timing_derate -early 0.83 -cell_delay $tile_views
+}
+
 # Shift mode is defined by scan_en held high.
 set_case_analysis 1 [get_ports scan_en]
 

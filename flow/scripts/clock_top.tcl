@@ -97,6 +97,12 @@ foreach iterm [[$block findNet core_clk] getITerms] {
     # came out 31 ps later than its neighbours at SS and FF. So each gate
     # moves to its flops here, and is grouped and fed from there.
     lappend all_gates $iterm
+
+    # The kit's synthesis maps every gate to ICGx2. On full-11's placement
+    # the drain chain 1 gate took 69 ps to drive its tree's 10 fF root net
+    # at 81 ps of slew, on the slowest branch of the top, so the gates take
+    # the next drive strength up.
+    [$iterm getInst] swapMaster [$db findMaster ICGx4_ASAP7_75t_R]
     set loads {}
     foreach load [[[[$iterm getInst] findITerm GCLK] getNet] getITerms] {
         if {![$load isOutputSignal]} { lappend loads $load }
@@ -391,6 +397,40 @@ foreach ram $rams {
     clock_buffer clkbuf_ram_[string map {/ _} [$ram getName]] $ram_cell $x $y $source [list $pin]
 }
 
+# Feeds
+# In full-11 the root drove ten branches along the north band and down the
+# spine, 107 fF at 94 ps of slew at SS, so the first buffer of each branch
+# took 75 to 100 ps, and the south buffer drove the whole band, 72 fF at
+# 73 ps (its tree on a global route with the delay buffers taken out). The
+# drain chain 1 gate's leaves, at the end of the root, the spine and the
+# south band, were the slowest of all at 556 ps, and every other leaf was
+# delayed to them. So each of these drivers now drives only buffers beside
+# it, one for each of its loads more than 15 um away, and each long wire has
+# a driver of its own with a sharp input.
+set feed_count 0
+proc feed_far_loads {name} {
+    global block trunk_cell feed_count
+    set driver [$block findInst ${name}_buffer]
+    set net [[$driver findITerm Y] getNet]
+    lassign [$driver getLocation] x y
+    set x [expr {$x / 1000.0}]
+    set y [expr {$y / 1000.0}]
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $driver} continue
+        lassign [pin_xy $iterm] pin_x pin_y
+        if {abs($pin_x - $x) + abs($pin_y - $y) > 15.0} { lappend far $iterm }
+    }
+    if {[llength $far] < 2} { return 0 }
+    foreach iterm $far {
+        clock_buffer core_clk_feed_[incr feed_count] $trunk_cell $x $y $net [list $iterm]
+    }
+    return [llength $far]
+}
+foreach name {core_clk_root core_clk_spine_1 core_clk_spine_2 core_clk_south} {
+    puts "Feeds of $name: [feed_far_loads $name]"
+}
+
 # Balance
 # The builder balances each tree on its own, and the trees behind the gates
 # not against the rest. Every branch that arrives early is delayed by buffers
@@ -425,11 +465,17 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+set clock_routed 0
 proc clock_sink_arrivals {} {
-    global tiles ram_pins tile_offset
+    global tiles ram_pins tile_offset clock_routed
     join_fences
     detailed_placement
-    global_route -congestion_iterations 100 -allow_congestion
+    if {$clock_routed} {
+        global_route -end_incremental -allow_congestion
+    } else {
+        global_route -congestion_iterations 100 -allow_congestion
+        set clock_routed 1
+    }
     estimate_parasitics -global_routing
     lassign [::clock_arrival::measure core_clk] name pins means
     set arrivals {}
@@ -482,7 +528,11 @@ proc remove_clock_delay {inst stages} {
 }
 
 # A branch above the leaves takes as many stages as its latest sink allows.
-# A leaf takes what brings its mean nearest the target. A branch whose sinks
+# A leaf takes what brings its mean nearest the target without passing it:
+# the global route moves leaves by up to 25 ps from one pass to the next,
+# and with the nearest count full-11's leaves ended up to 35 ps past the
+# target, which then set the ECO's. The ECO adds what is missing on the
+# routed wires. A branch whose sinks
 # are all over half a stage late gives back stages, since its leaves cannot:
 # in full-3 a preload gate took eleven stages in the first pass, each slower
 # than the step, and its flops stayed 75 ps behind the rest after four
@@ -531,7 +581,7 @@ proc balance_clock {target step} {
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times] + $shift}]
         set stages [expr {int(floor(($target - $latest) / $step))}]
         if {[dict exists $leaves $inst]} {
-            set stages [expr {min(round(($target - $mean) / $step), int(floor(($target + $step / 2 - $latest) / $step)))}]
+            set stages [expr {min(int(floor(($target - $mean) / $step)), int(floor(($target + $step / 2 - $latest) / $step)))}]
         } elseif {$earliest > $target + $step / 2} {
             set stages [expr {-round(($earliest - $target) / $step)}]
         } elseif {$stages < 0} {
@@ -597,18 +647,47 @@ dict for {inst times} $leaf_times {
 puts [format "core_clk balance: slowest leaf %s at %.1f ps" $slowest_leaf $slowest]
 set target [expr {$slowest - 15.0}]
 
+# Each pass routes again only the nets that its delay buffers and the
+# legalizing touched. With a complete global route in every pass, the
+# other clock wires took new detours each time, the leaves moved by up to
+# 30 ps between passes, and after six passes 190 of 771 leaves stood more
+# than 10 ps past the target (full-11's placement).
 # The first pass guesses the stage delay high, so that long chains fall
 # short rather than overshoot. The later passes measure it.
+# Leaf means against the target, for the log
+proc leaf_spread {arrivals target} {
+    set leaf_times {}
+    dict for {sink arrival} $arrivals {
+        dict lappend leaf_times [[[$sink getNet] getFirstOutput] getInst] $arrival
+    }
+    set means {}
+    dict for {inst times} $leaf_times {
+        lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    set late 0
+    foreach mean $means {
+        if {$mean > $target + 10.0} { incr late }
+    }
+    return [format "leaves %.1f to %.1f ps, %d of %d more than 10 ps past the target" \
+        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $late [llength $means]]
+}
+
 set step 16.0
+puts [format "core_clk balance: before the passes %s" [leaf_spread $arrivals $target]]
 foreach pass {1 2 3 4 5 6} {
+    global_route -start_incremental
     balance_clock $target $step
-    if {![dict size $added]} break
+    if {![dict size $added]} {
+        global_route -end_incremental -allow_congestion
+        break
+    }
     set before $arrivals
     set arrivals [clock_sink_arrivals]
 
     # Once few stages move, legalization alone shifts the measured step, so
     # it is held to what a stage took on the routed top (15 to 26 ps).
     set step [expr {min(max([delay_step $before], 14.0), 22.0)}]
+    puts [format "core_clk balance: pass %d measured %s" $pass [leaf_spread $arrivals $target]]
 }
 
 # Leaves by mean arrival on the last short global route, tiles at their
