@@ -8,13 +8,13 @@ The block runs on ``core_clk`` at 1.066 GHz, with an AHB-Lite slave on
 ``fabric_clk`` at 400 MHz. The ports and registers are specified in
 *Ramona-MAC interface*, and the design in *Ramona-MAC specification*.
 
-The figures in these notes come from run full-11 (commit f5672b3), a clean
+The figures in these notes come from run full-12 (commit 0e4c38e), a clean
 build of both levels, where a section names it; sections that name full-6
-(commit 6f5f71f) still give that run's figures. In full-11 both levels pass
-the sign-off command (the top once a stale pending row was removed, on the
-same build), but two of the project's own checks miss: flat hold across both
-levels (-8.4 ps at FF) and the insertion delay at SS (see Open items). So
-the block is not yet signed off.
+(commit 6f5f71f) or full-11 (commit f5672b3) still give that run's figures.
+In full-12 both levels pass the sign-off command, but two of the project's
+own checks miss: flat hold across both levels (-4.6 ps at SS, on an input
+port) and the insertion delay at SS (see Open items). So the block is not
+yet signed off.
 
 Views
 -----
@@ -196,7 +196,7 @@ Clocks
 ``core_clk`` is the LPDDR5-8533 command clock (0.938 ns). The chip's clock
 spine delivers it at the middle of the north edge and balances this block
 against its neighbours without adding delay. The block meets the spine with
-the insertion delay and skew below, measured on full-11's final netlists and
+the insertion delay and skew below, measured on full-12's final netlists and
 SPEF of both levels with ``scripts/clock_insertion.tcl`` (SS and FF in the
 run's own checks, TT by the same script on the same files afterwards). A sink is a
 register clock pin or an SRAM clock pin, 36,345 in all (8,218 top registers,
@@ -214,29 +214,29 @@ arrival of the rising edge, with the 5% late derate and a
      - FF
      - limit
    * - earliest arrival
-     - 557.0 ps
-     - 421.1 ps
-     - 344.9 ps
+     - 545.2 ps
+     - 408.4 ps
+     - 326.9 ps
      -
    * - latest arrival (insertion delay)
-     - 652.2 ps, a miss
-     - 479.0 ps
-     - 396.7 ps
+     - 615.4 ps, a miss
+     - 462.4 ps
+     - 386.6 ps
      - 595 ps at SS
    * - mean arrival
-     - 588.4 ps
-     - 446.5 ps
-     - 366.5 ps
+     - 575.1 ps
+     - 432.7 ps
+     - 351.8 ps
      -
    * - skew (latest minus earliest)
-     - 95.2 ps
-     - 57.8 ps
-     - 51.8 ps
+     - 70.2 ps
+     - 54.0 ps
+     - 59.7 ps
      - 100 ps
 
 In full-6 the clock-tree-path arcs in the top's Liberty, which carry neither
 the derate nor the pin's driver, read 415.7 to 514.8 ps for the rising edge
-at SS; full-11's were not read. The spine should balance against the table
+at SS; full-11's and full-12's were not read. The spine should balance against the table
 above.
 
 The port budgets count from the mean arrival of the top's registers, each
@@ -252,15 +252,16 @@ the mean at SS and FF.
    * - ``core_clk``, the top's 8,218 registers
      - SS
      - FF
-   * - mean arrival (full-11)
-     - 571.1 ps
-     - 346.0 ps
-   * - port registers, farthest from the mean (full-11)
-     - 15.4 ps (``in_data[70]``, late)
-     - 18.3 ps (``scan_in[18]``, late)
+   * - mean arrival (full-12)
+     - 554.7 ps
+     - 334.4 ps
+   * - port registers, farthest from the mean (full-12)
+     - 10.7 ps (``in_data[72]``, early)
+     - 21.3 ps (``scan_in[18]``, late)
 
-The FF miss is ``u_drain/gen_chain[6].word[87]``, the first flop of chain 18.
-Its port is used in the ``shift`` mode only, where it has 3 ns.
+The farthest at FF is ``u_drain/gen_chain[7].word[65]``, the first flop of
+chain 18, behind ``scan_in[18]``. Its port is used in the ``shift`` mode
+only, where it has 3 ns.
 
 ``fabric_clk`` enters on the west edge. It is asynchronous to ``core_clk``,
 and its insertion delay is not capped. It drives only the AHB slave and its
@@ -275,13 +276,13 @@ holding registers, 336 sinks, measured by the same script.
      - TT
      - FF
    * - earliest and latest arrival
-     - 95.0 to 112.4 ps
-     - 68.5 to 83.1 ps
-     - 54.0 to 67.3 ps
+     - 100.8 to 116.7 ps
+     - 72.2 to 85.0 ps
+     - 57.0 to 68.1 ps
    * - mean arrival
-     - 106.1 ps
-     - 77.2 ps
-     - 61.5 ps
+     - 110.7 ps
+     - 79.9 ps
+     - 63.5 ps
 
 Resets
 ------
@@ -421,7 +422,7 @@ following pattern.
 ``make bumps`` writes the feed points from the top's power grid. The limit
 is 3% static IR drop per rail, measured from the bumps, of which the top grid
 takes 2.5% and the grid inside each tile 0.5%. Any drop in the chip before
-the bumps is outside this budget. The sign-off runs of full-11 read the
+the bumps is outside this budget. The sign-off runs of full-12 read the
 following, with the worst drop at the SRAMs of the spine.
 
 .. list-table::
@@ -560,44 +561,54 @@ Limits and results
 
    * - item
      - limit
-     - full-11
+     - full-12
    * - ``core_clk`` setup at SS (0.63 V, 100 C) with 5% OCV
      - 0.938 ns, slack at least 0
-     - tile +26.8 ps, top +13.1 ps, flat across both levels +13.1 ps
+     - tile +25.7 ps, top +16.4 ps, flat across both levels +16.4 ps
    * - hold at FF
      - slack at least 0
-     - tile +7.0 ps, top +5.3 ps; flat across both levels -8.4 ps, a miss
+     - tile +7.0 ps, top +4.7 ps; flat across both levels -0.2 ps at FF and
+       -4.6 ps at SS, a miss (see Open items)
    * - insertion delay, ``core_clk`` pin to any sink, SS
      - at most 595 ps
-     - 652.2 ps, a miss
+     - 615.4 ps, a miss
    * - clock skew over all sinks
      - at most 100 ps
-     - 95.2 ps at SS, 51.8 ps at FF
+     - 70.2 ps at SS, 59.7 ps at FF
    * - port registers from the mean, SS and FF
      - within 30 ps
-     - 15.4 ps at SS, 18.3 ps at FF
+     - 10.7 ps at SS, 21.3 ps at FF
    * - static IR drop per rail
      - at most 3% (2.5% top, 0.5% tile)
      - top 1.80% on ``VDD`` and 1.87% on ``VSS``, tile 0.31%
    * - SLVT cells
      - at most 35%
-     - 0.58% of 244,590 cells
+     - 0.57% of 243,847 cells
    * - sustained throughput, test slots included
      - 56 MACs per cycle
-     - 56.000 on full-6's final netlist (run test-slot-1); full-11's gate-level runs of the same bench run pass
+     - 56.000 on RTL and in full-12's gate-level runs of the synthesized and
+       final netlists (run test-slot-1)
 
 Open items
 ----------
 
-The block is not signed off. These misses of full-11 are open.
+The block is not signed off. These misses of full-12 are open.
 
-* Flat hold across both levels in the functional mode: -8.4 ps at FF,
-  -7.9 ps at SS and -1.2 ps at TT, on tile 7's drain outputs into
-  ``u_drain/gen_chain[7]``. The tile's FF view carries an arc to these
-  outputs between the tile's early and late paths (185.3 and 216.6 ps to
-  ``drain_data[208]`` in the tile alone), so the top's own timing, on the
-  views, reads +8.6 ps on the same path. An integrator who times the block
-  by its Liberty views sees the same optimism on paths out of the tiles.
-* Insertion delay at SS, 652.2 ps against 595 ps over all sinks of both
-  levels (skew 95.2 ps passes).
+* Flat hold across both levels in the functional mode: -4.6 ps at SS,
+  -2.3 ps at TT and -0.2 ps at FF, on ``desc_data[35]`` into
+  ``desc_beat_data[35]``. The flat session reads no tile view, so it picks
+  the register that the input budgets count from near the mean of all
+  36,345 register clock pins, the tiles' included (535.0 ps at SS), and not
+  near the mean of the top's own registers (554.7 ps), from which these
+  notes and sign-off count. Counted from the top's mean, a probe on the same
+  netlists read hold +10.9 ps at SS.
+* Insertion delay at SS, 615.4 ps against 595 ps over all sinks of both
+  levels (skew 70.2 ps passes).
+* The tiles' Liberty views, and the top's, are written by OpenROAD's
+  ``write_timing_model``, which gives each arc the late analysis's delay
+  without derates, for hold as well. On full-11's databases, hold through
+  the tiles' outputs read up to 9.5% of the arc later on the views than in
+  flat timing, so the top's SDCs derate the tile views 0.83 early. An
+  integrator who checks hold on the block's outputs by its Liberty view
+  should allow the same.
 * Release 1.0.

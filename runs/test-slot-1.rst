@@ -103,3 +103,15 @@ each play, all 2,275 in the same cycle in both plays, 56.000 MACs per cycle
 2 tested, four passes, and ``safety_fault`` low in 40,320 of 40,320 cycles.
 full-7 is not a signed-off run (see its record), so a release run must give
 these figures again.
+
+The top's sign-off run of full-12 (a clean ``make signoff`` of 0e4c38e, in
+which both levels gave SIGNOFF PASS) ran the same nine: the bench check on
+RTL and the gatesim check on full-12's synthesized and final netlists, each
+from three random starts and from all ones. The same command read its
+logs, and every figure came out as above in all nine: 2,275 words equal to
+the model in each play, results from cycle 170 to 19,928, all 2,275 in the
+same cycle in both plays, 56.000 MACs per cycle (19,767 steps in 19,767
+cycles) with and without slots, columns 7, 0, 1 and 2 tested and passed
+against the expected signature 0xee8cd1f18eb5f413, and ``safety_fault``
+low in 40,320 of 40,320 cycles. These are the figures that release 1.0
+names.

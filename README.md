@@ -11,52 +11,49 @@ against an expected value; a mismatch retires the column for good and raises
 streams, the descriptor scoreboard, seven SRAM macros and an AHB-Lite register
 slave on its own clock.
 
-![Routed top level, run full-11](doc/images/ramona_mac_routed.png)
+![Routed top level, run full-12](doc/images/ramona_mac_routed.png)
 
-*The top level of run full-11 after its ECO stage, drawn from its final DEF by
+*The top level of run full-12 after its ECO stage, drawn from its final DEF by
 `scripts/layout_picture.py`. It shows tiles 0 to 7, the spine's SRAMs (A0 and
 A1 activation banks, W0 and W1 weight banks, O0 and O1 output FIFO), the
 pattern store P, the north and south bands and the west zone. Placed cells are
 grey, M6 wires blue and M7 wires green.*
 
-![Routed tile, run full-11](doc/images/mac_tile_routed.png)
+![Routed tile, run full-12](doc/images/mac_tile_routed.png)
 
-*The tile `mac_tile` of run full-11, drawn the same way. Its eight lanes are
+*The tile `mac_tile` of run full-12, drawn the same way. Its eight lanes are
 shaded blue and green in turn, the test wrapper is orange, signal pins are red
 and M6 wires blue.*
 
-The design is **not signed off**. In full-11, a clean `make signoff` of
-f5672b3, both levels pass the sign-off command: the tile with SIGNOFF PASS
-(28 passed, setup +26.8 ps at SS, hold +7.0 ps at FF), the top with every
-check but slack passing, and slack failing only on a `signoff/pending` row
-for a hold miss that full-11 had closed; with that row removed (d646181),
-the top's sign-off run on the same build gave SIGNOFF PASS (setup
-+13.1 ps at SS, hold +5.3 ps at FF). Two of the project's own checks miss
-and stand in `signoff/pending`: flat timing across both levels reads hold
--8.4 ps at FF on tile 7's drain outputs, which the tile's FF view shows
-17 ps later than the flat netlist does, and the `core_clk` insertion delay
-over all sinks reads 652.2 ps at SS against 595 ps. Release 1.0 has not
-been made. See Status and `runs/full-11.rst`.
+The design is **not signed off**. In full-12, a clean `make signoff` of
+0e4c38e, both levels pass the sign-off command with SIGNOFF PASS: the tile
+with setup +25.7 ps at SS and hold +7.0 ps at FF, the top with setup
++16.4 ps and hold +4.7 ps. Two of the project's own checks miss and stand
+in `signoff/pending`: flat timing across both levels reads hold -4.6 ps at
+SS on the input `desc_data[35]`, because the flat session counts the input
+budgets from a register 19.6 ps earlier than the top's own sessions do, and
+the `core_clk` insertion delay over all sinks reads 615.4 ps at SS against
+595 ps. See Status and `runs/full-12.rst`.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +26.8 ps; top +13.1 ps in its sign-off run, and +13.1 ps in flat timing across both levels | full-11 (f5672b3) |
-| hold at FF | >= 0 | tile +7.0 ps; top +5.3 ps in its sign-off run; flat timing -8.4 ps at FF and -7.9 ps at SS (a miss, on tile 7's drain outputs) | full-11 |
+| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +25.7 ps; top +16.4 ps in its sign-off run, and +16.4 ps in flat timing across both levels | full-12 (0e4c38e) |
+| hold at FF | >= 0 | tile +7.0 ps; top +4.7 ps in its sign-off run; flat timing -0.2 ps at FF, -4.6 ps at SS and -2.3 ps at TT (a miss, on the input `desc_data[35]`; +10.9 ps at SS counted from the top's own mean, in a probe on the same netlists) | full-12 |
 | sustained throughput, test slots included | >= 56 MACs per cycle | 56.000 | bench `workload`, 55330bc |
-| results with four test slots against none | same words, same cycles | equal over 2,275 words in the same cycles, columns 7, 0, 1 and 2 tested and passed, `safety_fault` low, on RTL and in sign-off's gate-level runs of full-7's synthesized and final netlists | test-slot-1, full-7 |
+| results with four test slots against none | same words, same cycles | equal over 2,275 words in the same cycles, columns 7, 0, 1 and 2 tested and passed, `safety_fault` low, on RTL and in sign-off's gate-level runs of full-12's synthesized and final netlists | test-slot-1, full-12 |
 | back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 55330bc |
 | activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 55330bc |
-| clock insertion delay from the `core_clk` pin | <= 595 ps | 652.2 ps at SS (a miss) and 396.7 ps at FF over all sinks of both levels (`scripts/clock_insertion.tcl`); full-7 had 554.8 ps at SS | full-11 |
-| clock skew over all sinks | <= 100 ps | 95.2 ps at SS and 51.8 ps at FF over all sinks of both levels | full-11 |
-| port registers from their level's mean arrival | <= 30 ps | tile 9.9 ps at SS, 11.4 ps at FF (final stage's report); top 15.4 ps at SS and 18.3 ps at FF (`scripts/port_registers.tcl`), within sign-off's clocks check | full-11 |
-| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top 1.87% at most (VSS), 1.80% on VDD | full-11 |
-| SLVT share of cells | <= 35% | 0.58% of 244,590 cells (final top, eight final tiles), `scripts/slvt_share.py` | full-11 |
-| outline | top at most 96,620 um², tile 5,900 um² | top 431.12 x 224.1 um = 96,614 um²; tile 35.10 x 168 um = 5,897 um² (sign-off goals pass at both levels) | full-11 |
+| clock insertion delay from the `core_clk` pin | <= 595 ps | 615.4 ps at SS (a miss) and 386.6 ps at FF over all sinks of both levels (`scripts/clock_insertion.tcl`); full-11 had 652.2 ps at SS | full-12 |
+| clock skew over all sinks | <= 100 ps | 70.2 ps at SS and 59.7 ps at FF over all sinks of both levels | full-12 |
+| port registers from their level's mean arrival | <= 30 ps | tile 9.6 ps at SS, 12.0 ps at FF (final stage's report); top 10.7 ps at SS and 21.3 ps at FF (`scripts/port_registers.tcl`), within sign-off's clocks check | full-12 |
+| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top 1.87% at most (VSS), 1.80% on VDD | full-12 |
+| SLVT share of cells | <= 35% | 0.57% of 243,847 cells (final top, eight final tiles), `scripts/slvt_share.py` | full-12 |
+| outline | top at most 96,620 um², tile 5,900 um² | top 431.12 x 224.1 um = 96,614 um²; tile 35.10 x 168 um = 5,897 um² (sign-off goals pass at both levels) | full-12 |
 | tile starting utilization | 57% | 56.9% after the scan swap, 64.2% routed | tile-route-1 |
 | tile cells (estimate 26,000) | size limit 52,000 x 1.5 | 22,353 after synthesis | tile-signoff-1 |
-| top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,972 after synthesis (sign-off size check passes) | full-11 |
+| top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,972 after synthesis (sign-off size check passes) | full-12 |
 | RTL line and branch coverage | >= 90% | 99.1% lines, 98.7% branches | signoff coverage, function-1 |
 | mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20 control; 3 survivors, each with its reason in function-1 | signoff mutants, function-1 |
 
@@ -140,7 +137,7 @@ for sign-off, the test-slot comparison on RTL and on the final netlist,
 constraints for both modes at both levels, the floorplan check, the
 four-state reset simulation, the hand-off views built by make, and the tile
 from synthesis to GDS and hand-off views with SIGNOFF PASS (tile-signoff-1,
-and again in full-1, full-3, full-5, full-6, full-9 and full-11 from a clean checkout). In
+and again in full-1, full-3, full-5, full-6, full-9, full-11 and full-12 from a clean checkout). In
 full-7 the top's clock gates are fed from where their flops are, the route
 stage's hold repair keeps setup in hand, and the ECO stage judges its
 repairs on its own route's extraction. Its setup and hold now pass at every
@@ -149,27 +146,32 @@ most), clocks, goals, faults, gate-level simulation and the scan shift
 simulation of all 20 chains.
 
 In full-11 (clean, f5672b3) the ECO repairs in rounds on its own routed
-wires: the first reroute took 25 ps of setup and 10 ps of hold from the
-repair, the second round mended that with 68 cells, and its reroute moved
-slack by under 3 ps. The top's sign-off passes on that build, as do the
-own checks for the port registers (15.4 ps at SS, 18.3 ps at FF), skew
-over all sinks (95.2 ps at SS), the SLVT share, the floorplan, the scan
-shift of all chains at both levels and the four-state reset.
+wires. In full-12 (clean, 0e4c38e) the top's tree feeds each far load of
+its root, spine and south buffers from a buffer of its own, and the top's
+SDCs derate the tiles' timing views 0.83 early, since those views carry
+the late path's arcs. Both levels pass the sign-off command there, and the
+tile outputs that missed flat hold in full-11 now pass. So do the own
+checks for the port registers (10.7 ps at SS, 21.3 ps at FF), skew over all
+sinks (70.2 ps at SS), the SLVT share, the floorplan, the scan shift of
+all chains at both levels, flat timing in the shift mode and the
+four-state reset.
 
 Open, in the order they will be taken up:
 
-- Flat hold in the functional mode: -8.4 ps at FF, -7.9 ps at SS and
-  -1.2 ps at TT, on tile 7's drain outputs into `u_drain/gen_chain[7]`.
-  The top's timing on the tile's FF view reads the same path at +8.6 ps:
-  the view's arc from `core_clk` to `drain_data[208]` brings the data
-  17 ps later than the flat netlist's path, against the 8 ps hold margin
-  that the top's ECO keeps. In the tile alone that path arrives at 185.3 ps
-  early and 216.6 ps late at FF, and the view's arc lies between the two,
-  so the top's hold repair does not see the early path.
-- Clock insertion delay over all sinks: 652.2 ps at SS against 595 ps
-  (full-7: 554.8 ps). The top's tree came out about 40 ps later than
-  full-10's, its slowest leaves being the `u_remap/operand_clk` gate's, and
-  the ECO's balance, whose target lies 15 ps before the slowest leaf,
-  brought every leaf up to them.
+- Flat hold in the functional mode: -4.6 ps at SS, -2.3 ps at TT and
+  -0.2 ps at FF, on `desc_data[35]` into `desc_beat_data[35]` (full-12).
+  The flat session reads no tile view, so the port budgets' reference
+  register is picked from the mean of all its registers, the tiles'
+  included (535.0 ps at SS), not from the mean of the top's registers
+  (554.7 ps) as in the top's sessions and sign-off. Counted from the
+  top's mean, a probe on the same netlists reads hold +10.9 ps at SS.
+- Clock insertion delay over all sinks: 615.4 ps at SS against 595 ps
+  (full-12; full-11: 652.2 ps). The tree stage balances on a short global
+  route and had put 8 to 14 delay buffers on the way to the preload gates'
+  leaves, which the route's extraction then showed to be the slowest; the
+  ECO's balance can only add delay, so it brought every other leaf up to
+  them. A probe of an ECO balance that also gives back delay buffers,
+  from the leaves up, put the top's sinks on full-12's route extraction at
+  480.6 to 507.9 ps, against 541.7 to 568.4 ps.
 - Release 1.0 (`signoff run --release` at both levels), after one complete
   `make signoff` from a clean checkout in which every own check passes.
