@@ -48,7 +48,47 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
+# Port budgets count from the mean arrival of the top's own registers, as
+# in the top's sessions, where the tiles and SRAMs are views that the mean
+# leaves out. A flat session, which reads no tile view, has the tiles'
+# 28,120 registers and the SRAMs among its registers, and their mean lay
+# 19.6 ps before the top's at SS in full-12 (535.0 against 554.7 ps), so
+# flat timing counted every input budget from a register that much earlier
+# and read input hold 19 ps worse than the top's sign-off does
+# (desc_data[35] -4.6 ps at SS; +14.5 ps counted from the top's mean). There
+# the reference is picked as the tool picks it, among the top's registers.
+proc top_register_reference {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set top {}
+    set times {}
+    dict for {pin corners} $pins {
+        if {[string match u_tile* [get_full_name $pin]]} continue
+        if {[string match fakeram_* [get_property [$pin instance] ref_name]]} continue
+        dict set top $pin $corners
+        dict for {corner time} $corners { dict lappend times $corner $time }
+    }
+    if {![dict size $top]} { return [at_mean_arrival $clock] }
+    set top_means [dict map {corner values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+    set ranked {}
+    dict for {pin corners} $top {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name]} continue
+        set off 0
+        dict for {corner time} [dict get $rising $name] {
+            set off [expr {max($off, abs($time - [dict get $top_means $corner]))}]
+        }
+        lappend ranked [list $off [get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} { error "top_register_reference: no top register of $name is clocked upright" }
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+    set ::clock_arrival::chosen($name,$label) $pin
+    return [list -clock $name -reference_pin $pin]
+}
+if {[llength $tile_views]} {
+    set core [at_mean_arrival core_clk]
+} else {
+    set core [top_register_reference core_clk]
+}
 set fabric [at_mean_arrival fabric_clk]
 
 # Core ports
