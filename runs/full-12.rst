@@ -234,11 +234,20 @@ Fixes tried after the run
    lay from 476.8 to 554.5 ps (full-12: 498.9 to 570.8 ps). Judged at the
    global route only.
 
-For flat timing, the top's SDCs can pick the reference register as the
-sign-off command does but among the top's own registers where no tile view
-is read; the probe above did that. The SDCs are inputs of every top stage
-from synthesis on, so that change needs a new build of the top from
-synthesis, 3 one from the tree stage, and 2 the ECO stage again.
+For flat timing, the top's SDCs now pick the reference register as the
+sign-off command does but among the top's own registers (SRAMs left out)
+where no tile view is read (66985d0). Flat timing of full-12's netlists
+with those SDCs (``MODE_SDC`` pointing at them, the rest as in the run's
+own check)::
+
+    PASS flat timing func SS: setup WNS 14.2 ps, hold WNS 10.9 ps
+    PASS flat timing func TT: setup WNS 159.5 ps, hold WNS 9.0 ps
+    PASS flat timing func FF: setup WNS 218.3 ps, hold WNS 4.7 ps
+    PASS flat timing shift FF: setup WNS 637.2 ps, hold WNS 7.2 ps
+
+The FF hold equals the top's own in sign-off (+4.7 ps). The SDCs are inputs
+of every top stage from synthesis on, so this needs a new build of the top
+from synthesis, 3 one from the tree stage, and 2 the ECO stage again.
 
 So the top's sign-off passes, and two own checks miss: flat hold in the
 functional mode (-4.6 ps at SS) and the insertion delay at SS (615.4 ps).
