@@ -178,13 +178,18 @@ if {[llength $gates(spine)]} {
 
 # South band
 # The drain gates line the whole band. Each buffer along it serves the gates
-# within 100 um.
+# within 40 um. With 100 um, in full-12 the drain chain 0 and chain 1 gates
+# (x = 56 and 133 um) shared a buffer at x = 79 um, 152 um of wire from its
+# feed beside the south buffer (47 ps and 144 ps of slew at SS on the
+# route's extraction) and 54 um short of the chain 1 gate, whose leaves were
+# then the slowest of the top without any delay buffer (about 514 ps against
+# 465 ps for chain 0's, the next), and every other leaf was delayed to them.
 set south [clock_buffer core_clk_south $trunk_cell $root_x $south_y $spine_2 {}]
 clock_buffer core_clk_south_regs $trunk_cell $root_x [expr {$south_y + 3}] $south $flops(south)
 set group {}
 set index 0
 foreach gate [by_x $gates(south)] {
-    if {[llength $group] && [lindex [pin_xy $gate] 0] - [lindex [pin_xy [lindex $group 0]] 0] > 100} {
+    if {[llength $group] && [lindex [pin_xy $gate] 0] - [lindex [pin_xy [lindex $group 0]] 0] > 40} {
         clock_buffer core_clk_south_$index $branch_cell [mean_x $group] $south_y $south $group
         set group {}
         incr index
