@@ -252,3 +252,25 @@ from synthesis, 3 one from the tree stage, and 2 the ECO stage again.
 So the top's sign-off passes, and two own checks miss: flat hold in the
 functional mode (-4.6 ps at SS) and the insertion delay at SS (615.4 ps).
 Both stand in signoff/pending with their figures.
+
+Release 1.0
+-----------
+
+In the same clone, moved to 7532202 (this record, the pending rows, the
+README and the integration notes; no input of the build changed), both
+levels were run with ``--release`` on full-12's build, from 07:59 to
+08:51 UTC::
+
+    signoff run signoff/mac_tile.toml --release -j 4 --out build/signoff/release_mac_tile
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS mac_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+
+    signoff run signoff/ramona_mac.toml --release -j 6 --out build/signoff/release_ramona_mac
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ramona_mac: 31 passed; not applicable: frozen, antenna, rebuilt
+
+In a release run the ``record`` check holds the run's main figures within
+2% of runs/signoff.csv, which make's run of full-12 had written; it passes
+at both levels. Release 1.0 is this build:
+both levels signed off by the sign-off command, with the two misses of the
+project's own checks above open.
