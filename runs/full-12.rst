@@ -225,7 +225,9 @@ Fixes tried after the run
    in the leaf passes, and the top's sinks at SS
    on that extraction lay from 480.6 to 507.9 ps (skew 27.3 ps), against
    541.7 to 568.4 ps in full-12's ECO. The slowest leaf is then
-   ``clknet_split_4_buffer`` at 507.9 ps.
+   ``clknet_split_4_buffer`` at 507.9 ps. Run as the ECO and final stages
+   on a copy of full-12's build (eco-5), it gave 547.1 ps of insertion
+   delay at SS.
 3. The south band's buffers each serve the gates within 40 um in place of
    100 um, so that the chain 1 gate gets a buffer of its own beside it. The
    tree stage and the route stage's global route on full-12's placement,

@@ -479,10 +479,20 @@ so no hold figure is given before that.
      - 0 in the ECO router's report; sign-off drc passes
      - 61,142 um², 64%
      - 0e4c38e
+   * - eco-5
+     - ``ramona_mac``
+     - ECO and final stages again on a copy of full-12's build, with the clock balance that gives back the tree stage's delay: insertion 547.1 ps at SS (full-12: 615.4); flat timing passes in both modes with 66985d0's SDCs; the copy's sign-off fails only on levels and record, from how it was made
+     - +11.7
+     - 0.0
+     - +6.0
+     - 0
+     - 0 in the ECO router's report; sign-off drc passes
+     - 60,946 um², 64%
+     - 0e4c38e with this ECO
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
 the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7,
 top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
 top-place-8 and top-cts-4), full-1.rst (the first clean ``make signoff``: tile-route-2,
 top-place-9, top-cts-5 and top-route-3), top-groute-3.rst (runs top-route-4
-and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst, function-1.rst, test-slot-1.rst, full-7.rst, full-8.rst, full-9.rst, full-10.rst, eco-4.rst, full-11.rst and full-12.rst (with the probes and trials after it) beside this table.
+and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst, function-1.rst, test-slot-1.rst, full-7.rst, full-8.rst, full-9.rst, full-10.rst, eco-4.rst, full-11.rst, full-12.rst (with the probes and trials after it) and eco-5.rst beside this table.

@@ -174,10 +174,13 @@ Open, in the order they will be taken up:
   ECO's balance can only add delay, so it brought every other leaf up to
   them. A probe of an ECO balance that also gives back delay buffers,
   from the leaves up, put the top's sinks on full-12's route extraction at
-  480.6 to 507.9 ps, against 541.7 to 568.4 ps.
+  480.6 to 507.9 ps, against 541.7 to 568.4 ps, and run as the ECO and
+  final stages on a copy of full-12's build (eco-5) it gave 547.1 ps at SS
+  over all sinks, with flat timing passing in both modes under 66985d0's
+  SDCs. Both wait for a clean build.
 
 Release 1.0 (7532202, full-12's build): `signoff run --release` gave
 SIGNOFF PASS at both levels (tile 29 passed, top 31 passed). The two misses
 above are open in it. Commits after it change the build for the next run:
 the SDCs' reference register for flat sessions (66985d0), the south band's
-buffers (67f924d) and the ECO's clock balance.
+buffers (67f924d) and the ECO's clock balance (eco-5).
