@@ -544,6 +544,24 @@ def case_pattern_order():
     filler_ops(case, 2)
     model.end_test(True)
     case.end_segment()
+
+    # A pattern load taken behind a test-slot op that waits for a long op. It is
+    # held until that op's first step, whose test still uses the old set.
+    case.op(0, 256, 0, 0, drain=False)
+    case.op(1, 16, 1, rng.randrange(WORDS), slot=True)
+    model.start_test()
+    case.load(0, 0x2F, case.random_pair_words(8))
+    case.load_pattern(first_set)
+    filler_ops(case, 2)
+    model.end_test(True)
+    case.end_segment()
+
+    # The new set against its own signature
+    slot_op(case)
+    model.start_test()
+    filler_ops(case, 2)
+    model.end_test(True)
+    case.end_segment()
     return case
 
 

@@ -1,7 +1,7 @@
 // AHB-Lite slave on fabric_clk with the fabric-side registers and mirrors.
 // Every transfer gets one wait state for the decode. Writes to core-side
 // registers go on by a four-phase handshake and hold the bus until the core
-// acknowledges, or end with ERROR when the core is or goes into reset.
+// answers: OKAY when it accepted the write, ERROR when it was in reset.
 module ahb_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,12 +20,14 @@ module ahb_regs (
 
   // core reset state
   input  logic        core_alive,
+  input  logic        core_power_on,
 
   // writes to the core
   output logic        write_request,
   output logic [1:0]  write_kind,
   output logic [63:0] write_value,
   input  logic        write_ack,
+  input  logic        write_reject,
 
   // status snapshot from the core
   input  logic        status_toggle,
@@ -64,25 +66,21 @@ module ahb_regs (
   localparam logic [9:0] RegStepSpan   = 10'd9;
   localparam logic [9:0] RegPerfClear  = 10'd10;
 
-  // A late acknowledge can trail the synchronized core reset by a cycle, so
-  // the slave waits this long before it answers ERROR.
-  localparam logic [1:0] GraceCycles = 2'd2;
-
   typedef enum logic [2:0] {
     StateIdle,
     StateDecode,
     StateError,
     StateAckLow,
-    StateCoreWait,
-    StateGrace
+    StateCoreWait
   } state_t;
 
   // Crossings
   logic core_alive_sync;
   logic ack_sync;
+  logic reject_sync;
+  logic power_on_sync;
   logic toggle_sync;
   logic core_in_reset;
-  logic power_on;
 
   cdc_sync u_core_alive_sync (
     .clk      (clk),
@@ -96,6 +94,18 @@ module ahb_regs (
     .data_out (ack_sync)
   );
 
+  cdc_sync u_reject_sync (
+    .clk      (clk),
+    .data_in  (write_reject),
+    .data_out (reject_sync)
+  );
+
+  cdc_sync u_power_on_sync (
+    .clk      (clk),
+    .data_in  (core_power_on),
+    .data_out (power_on_sync)
+  );
+
   cdc_sync u_toggle_sync (
     .clk      (clk),
     .data_in  (status_toggle),
@@ -103,10 +113,11 @@ module ahb_regs (
   );
 
   assign core_in_reset = !core_alive_sync;
-  assign power_on      = !rst_n && core_in_reset;
 
   // Status mirror. The acknowledge follows the synchronized toggle, also in
-  // reset, so a fabric reset never copies a snapshot that is changing.
+  // reset, so a fabric reset never copies a snapshot that is changing. The
+  // mirrors clear on the core's power-on flag, which can arrive after the
+  // fabric reset has ended.
   logic        mirror_capture;
   logic        mirror_test_enable;
   logic        mirror_fault;
@@ -127,7 +138,7 @@ module ahb_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (power_on) begin
+    if (power_on_sync) begin
       mirror_test_enable  <= 1'b0;
       mirror_fault        <= 1'b0;
       mirror_fault_column <= '0;
@@ -222,13 +233,14 @@ module ahb_regs (
   end
 
   // Transfer state
-  state_t      state;
-  logic [1:0]  grace;
+  logic   answer_sync;
+  state_t state;
+
+  assign answer_sync = ack_sync || reject_sync;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= StateIdle;
-      grace         <= '0;
       ahb_hreadyout <= 1'b0;
       ahb_hresp     <= 1'b0;
       ahb_hrdata    <= '0;
@@ -238,14 +250,14 @@ module ahb_regs (
     end else begin
       case (state)
         StateDecode: begin
-          if (bad_transfer || (core_write && core_in_reset)) begin
+          if (bad_transfer) begin
             state     <= StateError;
             ahb_hresp <= 1'b1;
           end else if (!addr_write) begin
             state         <= StateIdle;
             ahb_hrdata    <= read_value;
             ahb_hreadyout <= 1'b1;
-          end else if (core_write && ack_sync) begin
+          end else if (core_write && answer_sync) begin
             state <= StateAckLow;
           end else if (core_write) begin
             state         <= StateCoreWait;
@@ -264,31 +276,23 @@ module ahb_regs (
         end
 
         StateAckLow: begin
-          if (core_in_reset) begin
-            state     <= StateError;
-            ahb_hresp <= 1'b1;
-          end else if (!ack_sync) begin
+          if (!answer_sync) begin
             state         <= StateCoreWait;
             write_request <= 1'b1;
           end
         end
 
-        StateCoreWait, StateGrace: begin
+        StateCoreWait: begin
           if (ack_sync) begin
             if (write_kind == WriteSignature)
               sig_hi <= write_value[63:32];
             state         <= StateIdle;
             write_request <= 1'b0;
             ahb_hreadyout <= 1'b1;
-          end else if (state == StateCoreWait && core_in_reset) begin
-            state <= StateGrace;
-            grace <= GraceCycles;
-          end else if (state == StateGrace && grace == 2'd0) begin
+          end else if (reject_sync) begin
             state         <= StateError;
             write_request <= 1'b0;
             ahb_hresp     <= 1'b1;
-          end else if (state == StateGrace) begin
-            grace <= grace - 2'd1;
           end
         end
 
@@ -322,7 +326,8 @@ module ahb_regs (
     if (!rst_n)
       checks_on <= 1'b1;
     if (rst_n && checks_on) begin
-      assert (!write_request || state == StateCoreWait || state == StateGrace);
+      assert (!write_request || state == StateCoreWait);
+      assert (!(ack_sync && reject_sync));
     end
   end
 

@@ -1,8 +1,9 @@
 // Core-side registers: CONTROL, expected signature, fault record and counters.
-// Writes arrive from the AHB side by a four-phase request and acknowledge, with
-// the value held stable by the sender, and status goes back as a snapshot that
-// is retaken as soon as the AHB side has copied the previous one. CONTROL, the
-// signature and the fault record clear only when both resets are low.
+// Writes arrive from the AHB side by a four-phase request, with the value held
+// stable by the sender, and the core answers each with accept or reject. Status
+// goes back as a snapshot that is retaken as soon as the AHB side has copied the
+// previous one. CONTROL, the signature and the fault record clear only when
+// both resets have been low together (power-on).
 module core_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,6 +15,8 @@ module core_regs (
   input  logic [1:0]  write_kind,
   input  logic [63:0] write_value,
   output logic        write_ack,
+  output logic        write_reject,
+  output logic        power_on_flag,
 
   // status snapshot to the AHB side
   input  logic        status_ack,
@@ -37,7 +40,7 @@ module core_regs (
   input  logic [2:0]  test_column,
   input  logic        step_issue,
   input  logic        pattern_dispatch,
-  input  logic        pattern_pending,
+  input  logic        pattern_waiting,
   input  logic        test_running,
   input  logic [2:0]  map,
 
@@ -79,36 +82,59 @@ module core_regs (
     .data_out (status_ack_sync)
   );
 
-  assign power_on = !rst_n && !fabric_alive_sync;
+  // Power-on. The synchronized fabric reset trails the pin by up to one fabric
+  // and three core cycles, so a core reset that begins just after a fabric
+  // reset alone looks like an overlap for up to six cycles. A real power-on
+  // overlap of 16 core cycles shows here as ten or more, so eight decide it.
+  logic       both_low;
+  logic [6:0] overlap;
 
-  // Write receiver. A request that is still high when the core leaves reset is
-  // ignored until it has been seen low, because the AHB side answered it with
-  // ERROR. The acknowledge survives a core reset, so a write taken just before
-  // the reset still completes with OKAY.
-  logic armed;
-  logic commit;
-
-  assign commit = rst_n && armed && request_sync && !write_ack;
+  assign both_low = !rst_n && !fabric_alive_sync;
+  assign power_on = both_low && &overlap;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      armed <= 1'b0;
-    else if (!request_sync)
-      armed <= 1'b1;
+    overlap <= {overlap[5:0], both_low};
   end
 
+  // The fabric side clears its mirrors on this flag. It stays up for eight
+  // cycles after the core leaves reset, so that the fabric's synchronizer sees
+  // it after the shortest power-on too.
+  logic [2:0] power_on_hold;
+
   always_ff @(posedge clk) begin
-    if (power_on)
-      write_ack <= 1'b0;
-    else if (commit)
-      write_ack <= 1'b1;
-    else if (!request_sync)
-      write_ack <= 1'b0;
+    if (power_on) begin
+      power_on_flag <= 1'b1;
+      power_on_hold <= '0;
+    end else if (power_on_flag && rst_n) begin
+      power_on_hold <= power_on_hold + 3'd1;
+      if (power_on_hold == 3'd7)
+        power_on_flag <= 1'b0;
+    end
+  end
+
+  // Write receiver. Each request gets one answer, held until the request
+  // falls: accept with the write done, or reject without it while the core is
+  // in reset. Both answers survive a core reset, so a write accepted just
+  // before the reset still completes with OKAY.
+  logic answered;
+  logic commit;
+
+  assign answered = write_ack || write_reject;
+  assign commit   = rst_n && request_sync && !answered;
+
+  always_ff @(posedge clk) begin
+    if (!request_sync) begin
+      write_ack    <= 1'b0;
+      write_reject <= 1'b0;
+    end else if (!answered) begin
+      write_ack    <= rst_n;
+      write_reject <= !rst_n;
+    end
   end
 
   // Pattern dispatch, registered because the sequencer is far from here. The
-  // loader's pending count rises in the same cycle, and it keeps a later
-  // signature out, so the dispatch still wins.
+  // pattern load has counted as waiting since its descriptor was taken, so no
+  // signature can be taken in the same cycle.
   logic pattern_dispatched;
 
   always_ff @(posedge clk) begin
@@ -134,7 +160,7 @@ module core_regs (
       // A pattern load dispatched in the same cycle wins over a new signature.
       if (pattern_dispatched) begin
         sig_valid <= 1'b0;
-      end else if (commit && write_kind == WriteSignature && !pattern_pending) begin
+      end else if (commit && write_kind == WriteSignature && !pattern_waiting) begin
         sig_valid <= 1'b1;
         expected  <= write_value;
       end
@@ -221,7 +247,7 @@ module core_regs (
     status_map          <= map;
     status_sig_valid    <= sig_valid;
     status_test_running <= test_running;
-    status_pattern_load <= pattern_pending;
+    status_pattern_load <= pattern_waiting;
     status_test_pass    <= test_pass_count;
     status_test_skip    <= test_skip_count;
     status_step_count   <= step_count;

@@ -217,12 +217,17 @@ module ramona_mac #(
   );
 
   // Stream loader
+  logic         pattern_taken;
   logic         pattern_busy;
   logic         pattern_pending;
+  logic         pattern_waiting;
   logic         write_next;
   logic [1:0]   write_target;
   logic [7:0]   write_addr;
   logic [127:0] write_data;
+
+  // A pattern load counts as waiting from the port register on
+  assign pattern_taken = desc_beat_valid && desc_beat_data[49:48] == 2'd0 && desc_beat_data[17:16] == 2'd2;
 
   stream_loader u_loader (
     .clk              (core_clk),
@@ -244,8 +249,10 @@ module ramona_mac #(
     .op_done_number   (op_done_number),
     .load_done        (load_done),
     .load_done_number (load_done_number),
+    .pattern_taken    (pattern_taken),
     .pattern_busy     (pattern_busy),
     .pattern_pending  (pattern_pending),
+    .pattern_waiting  (pattern_waiting),
     .write_next       (write_next),
     .write_target     (write_target),
     .write_addr       (write_addr),
@@ -430,6 +437,8 @@ module ramona_mac #(
   logic [1:0]  write_kind;
   logic [63:0] write_value;
   logic        write_ack;
+  logic        write_reject;
+  logic        core_power_on;
   logic        status_toggle;
   logic        status_ack;
   logic        status_test_enable;
@@ -453,6 +462,8 @@ module ramona_mac #(
     .write_kind          (write_kind),
     .write_value         (write_value),
     .write_ack           (write_ack),
+    .write_reject        (write_reject),
+    .power_on_flag       (core_power_on),
     .status_ack          (status_ack),
     .status_toggle       (status_toggle),
     .status_test_enable  (status_test_enable),
@@ -472,7 +483,7 @@ module ramona_mac #(
     .test_column         (test_column),
     .step_issue          (step_valid),
     .pattern_dispatch    (pattern_dispatch),
-    .pattern_pending     (pattern_pending),
+    .pattern_waiting     (pattern_waiting),
     .test_running        (test_running),
     .map                 (map),
     .test_enable         (test_enable),
@@ -497,10 +508,12 @@ module ramona_mac #(
     .ahb_hrdata          (ahb_hrdata),
     .ahb_hresp           (ahb_hresp),
     .core_alive          (core_alive),
+    .core_power_on       (core_power_on),
     .write_request       (write_request),
     .write_kind          (write_kind),
     .write_value         (write_value),
     .write_ack           (write_ack),
+    .write_reject        (write_reject),
     .status_toggle       (status_toggle),
     .status_ack          (status_ack),
     .status_test_enable  (status_test_enable),

@@ -30,8 +30,10 @@ module stream_loader (
   output logic [3:0]   load_done_number,
 
   // pattern store
+  input  logic         pattern_taken,
   input  logic         pattern_busy,
   output logic         pattern_pending,
+  output logic         pattern_waiting,
 
   // write for the next cycle
   output logic         write_next,
@@ -206,20 +208,29 @@ module stream_loader (
     end
   end
 
-  // Pattern loads waiting or running
+  // Pattern loads. The dispatched count decides whether a test can start, since
+  // any pattern load ahead of a test-slot op has been dispatched by the time
+  // that op issues. The taken count starts at the descriptor port register and
+  // is what software sees as waiting or running. It can reach nine: the port
+  // register, four queued descriptors, four queued loads and the active one.
+  logic       pattern_done;
   logic [2:0] pattern_count;
+  logic [3:0] pattern_taken_count;
+
+  assign pattern_done = write_go && active_last && active_target == TargetPattern;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pattern_count <= '0;
+      pattern_count       <= '0;
+      pattern_taken_count <= '0;
     end else begin
-      pattern_count <= pattern_count
-                       + 3'(load_dispatch && load_target == TargetPattern)
-                       - 3'(write_go && active_last && active_target == TargetPattern);
+      pattern_count       <= pattern_count + 3'(load_dispatch && load_target == TargetPattern) - 3'(pattern_done);
+      pattern_taken_count <= pattern_taken_count + 4'(pattern_taken) - 4'(pattern_done);
     end
   end
 
   assign pattern_pending = pattern_count != 3'd0;
+  assign pattern_waiting = pattern_taken || pattern_taken_count != 4'd0;
 
   // Write port
   logic write_clk;

@@ -66,8 +66,9 @@ reason = "the slave answers IDLE and BUSY alike and NONSEQ and SEQ alike, so onl
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.status_ack", "u_ahb_regs.write_request", "u_core_regs.status_toggle", "u_core_regs.write_ack"]
-reason = "toggle handshakes between the AHB slave and the core registers, each bit into a two-flop synchroniser"
+from = ["u_ahb_regs.status_ack", "u_ahb_regs.write_request", "u_core_regs.status_toggle", "u_core_regs.write_ack",
+    "u_core_regs.write_reject", "u_core_regs.power_on_flag"]
+reason = "handshakes between the AHB slave and the core registers, and the core's power-on flag, each bit into a two-flop synchroniser"
 
 [[crossing]]
 scheme = "reset"

@@ -123,6 +123,7 @@ module ramona_mac_tb;
   // Stream state
   string       test_name;
   real         core_half;
+  realtime     last_core_edge;
   int unsigned core_cycle;
   bit          core_rst_seen;
   bit          core_rst_prev;
@@ -310,6 +311,7 @@ module ramona_mac_tb;
   initial begin
     forever begin
       @(posedge core_clk);
+      last_core_edge = $realtime;
       core_sample();
       #(SKEW);
       core_drive();
@@ -578,6 +580,44 @@ module ramona_mac_tb;
     fabric_rst_n = 1'b1;
     ahb_access(1'b0, REG_ID, 32'h0, 3'd2, 1'b1, data, resp);
     if (resp || data !== ID_VALUE) fail($sformatf("first AHB read after fabric reset: %h, response %b", data, resp));
+  endtask
+
+  // A reset of each domain alone, the second beginning gap_ns after the first
+  // ends. The fault record, CONTROL and the signature must all stay.
+  task automatic reset_pair(input bit fabric_first, input real gap_ns, input int length);
+    string what;
+    logic [31:0] status_before;
+    logic [31:0] control_before;
+    what = $sformatf("%s reset alone %.1f ns after a %s reset alone", fabric_first ? "core" : "fabric", gap_ns,
+                     fabric_first ? "fabric" : "core");
+    reg_read(REG_STATUS, status_before);
+    reg_read(REG_CONTROL, control_before);
+    if (fabric_first) begin
+      fabric_wait(1);
+      fabric_rst_n = 1'b0;
+      fabric_wait(length);
+      fabric_rst_n = 1'b1;
+      #(gap_ns);
+      core_rst_n = 1'b0;
+      core_wait(length + 1);
+      abandon();
+      core_reset_end();
+    end else begin
+      core_wait(1);
+      core_reset_begin();
+      core_wait(length - 1);
+      fork
+        core_reset_end();
+        begin
+          #(gap_ns);
+          fabric_rst_n = 1'b0;
+          fabric_wait(length);
+          fabric_rst_n = 1'b1;
+        end
+      join
+    end
+    reg_wait(REG_STATUS, STATUS_ALL, status_before & ~STATUS_CORE_RESET, 200, {"STATUS after a ", what});
+    reg_check(REG_CONTROL, '1, control_before, {"CONTROL after a ", what});
   endtask
 
   task automatic wait_fault(input logic level, input int limit);
@@ -884,6 +924,13 @@ module ramona_mac_tb;
     reg_check(REG_SIG_HI, '1, 32'h0, "SIG_HI after a fabric reset");
     reg_check(REG_CONTROL, 32'h1, 32'h1, "CONTROL after a fabric reset");
 
+    // Two resets alone, the second beginning within a few edges of the end of
+    // the first, in both orders. Neither is a power-on.
+    for (int n = 0; n <= 10; n++) begin
+      reset_pair(1'b1, 0.3 * n, 16 + n % 9);
+      reset_pair(1'b0, 0.5 * n, 16 + n % 9);
+    end
+
     // FAULT_CLEAR
     fault_mode = FAULT_ANY;
     reg_write(REG_FAULT_CLEAR, 32'h1);
@@ -1015,6 +1062,82 @@ module ramona_mac_tb;
     end
     if (answers_okay == 0 || answers_error == 0) fail("writes racing a core reset did not meet both outcomes");
     $display("core_reset: writes racing a core reset answered OKAY %0d times and ERROR %0d times", answers_okay, answers_error);
+
+    // The same race in steps of 0.2 ns, so that the reset also lands in the
+    // cycle in which the core takes the request
+    answers_okay = 0;
+    answers_error = 0;
+    for (int step = 0; step <= 40; step++) begin
+      logic [31:0] control_old;
+      logic [31:0] control_new;
+      logic [31:0] unused;
+      logic        resp;
+      reg_read(REG_CONTROL, control_old);
+      fork
+        ahb_access(1'b1, REG_CONTROL, {31'b0, !control_old[0]}, 3'd2, 1'b0, unused, resp);
+        begin
+          @(ahb_address_taken);
+          #(2.0 + 0.2 * step);
+          core_rst_n = 1'b0;
+          core_wait(17);
+          abandon();
+          core_reset_end();
+        end
+      join
+      fabric_wait(20);
+      reg_read(REG_CONTROL, control_new);
+      if (!resp && control_new[0] == control_old[0]) fail($sformatf("write %.1f ns ahead of a core reset got OKAY but no effect", 2.0 + 0.2 * step));
+      if (resp && control_new[0] != control_old[0]) fail($sformatf("write %.1f ns ahead of a core reset got ERROR but took effect", 2.0 + 0.2 * step));
+      if (resp)
+        answers_error++;
+      else
+        answers_okay++;
+    end
+    $display("core_reset: writes racing a core reset in 0.2 ns steps answered OKAY %0d times and ERROR %0d times",
+             answers_okay, answers_error);
+
+    // Writes whose address phase comes 0 to 2.8 ns after the core edge that
+    // first samples the reset high. Each request reaches the core out of reset.
+    for (int n = 0; n < 27; n++) begin
+      logic [31:0] control_old;
+      logic [31:0] control_new;
+      logic [31:0] unused;
+      logic        resp;
+      realtime     address_at;
+      realtime     high_at;
+      realtime     taken_at;
+      real         period;
+      period = 2.0 * core_half;
+      reg_read(REG_CONTROL, control_old);
+      core_wait(1);
+      core_reset_begin();
+      core_wait(15 + n % 8);
+      fork
+        begin
+          @(posedge fabric_clk);
+          ahb_access(1'b1, REG_CONTROL, {31'b0, !control_old[0]}, 3'd2, 1'b0, unused, resp);
+        end
+        begin
+          @(posedge fabric_clk);
+          address_at = $realtime + 5.0;
+          high_at = last_core_edge + period * ($ceil((address_at - last_core_edge) / period) - 1 - n % 3);
+          #(high_at - period + ACT - $realtime);
+          core_rst_n = 1'b1;
+          @(ahb_address_taken);
+          taken_at = $realtime;
+        end
+      join
+      if (taken_at - address_at > 0.01 || address_at - taken_at > 0.01 || high_at >= address_at) begin
+        fail($sformatf("bench: address phase at %.3f ns, planned %.3f ns after the reset ended at %.3f ns",
+                       taken_at, address_at, high_at));
+      end
+      fabric_wait(20);
+      reg_read(REG_CONTROL, control_new);
+      if (resp) fail($sformatf("write with its address phase %.2f ns after a core reset got ERROR", address_at - high_at));
+      if (control_new[0] == control_old[0]) begin
+        fail($sformatf("write with its address phase %.2f ns after a core reset got OKAY but no effect", address_at - high_at));
+      end
+    end
     reg_write(REG_CONTROL, 32'h1);
   endtask
 
@@ -1107,7 +1230,25 @@ module ramona_mac_tb;
     reg_wait(REG_STATUS, STATUS_SIG_VALID, STATUS_SIG_VALID, 200, "SIG_VALID after the pattern load");
     play(7, 2000);
     reg_wait(REG_TEST_PASS, '1, 32'h2, 2000, "test after a new signature");
-    check_counts(2, 3, "end of the pattern order run");
+    check_counts(2, 3, "after a new signature");
+
+    // A pattern load held behind a test-slot op, which waits for a K = 256 op.
+    // Software sees it as waiting from the cycle its descriptor is taken and
+    // writes the new signature once it has finished. The slot's test still
+    // compares the old set with the old signature.
+    release_segment(8);
+    while (desc_ptr < segment_desc(7) + 4) core_wait(1);
+    fabric_wait(16);
+    reg_check(REG_STATUS, STATUS_PATTERN_LOAD | STATUS_TEST_RUNNING, STATUS_PATTERN_LOAD,
+              "pattern load held behind a test-slot op");
+    reg_wait(REG_STATUS, STATUS_PATTERN_LOAD, 32'h0, 3000, "held pattern load finished");
+    write_signature(signature(0));
+    reg_wait(REG_STATUS, STATUS_SIG_VALID, STATUS_SIG_VALID, 200, "SIG_VALID after the held pattern load");
+    settle(8, 4000);
+    reg_wait(REG_TEST_PASS, '1, 32'h3, 2000, "test of the old set ahead of a held pattern load");
+    play(9, 2000);
+    reg_wait(REG_TEST_PASS, '1, 32'h4, 2000, "test of the new set");
+    check_counts(4, 3, "end of the pattern order run");
   endtask
 
   task automatic run_column_guard();
