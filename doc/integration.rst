@@ -310,12 +310,12 @@ running.
 
 The ready outputs (``in_ready``, ``desc_ready``, ``ahb_hreadyout``) and
 ``out_valid`` fall after the first rising edge at which their domain's reset
-pin is sampled low, and a transfer taken at that edge is discarded. The ready
-outputs rise after the first edge at which the pin is sampled high again. An
-AHB write to a core-side register that reaches the core while the core is in
-reset gets an ERROR response and has no effect. The behaviour of each port
-around a reset is given in *Ramona-MAC interface*, section Fault record and
-reset behaviour.
+pin is sampled low, and the ready outputs rise after the first edge at which
+the pin is sampled high again. An AHB write to a core-side register that
+reaches the core while the core is in reset gets an ERROR response and has no
+effect. The behaviour of each port around a reset, including transfers at the
+first low edge and the loads and writes that a reset cuts, is given in
+*Ramona-MAC interface*, section Fault record and reset behaviour.
 
 Port budgets
 ------------

@@ -140,16 +140,17 @@ Top-level ports
 
 A transfer on a valid/ready port happens in a cycle in which both signals are
 high at the rising edge. ``in_ready``, ``desc_ready`` and ``out_valid`` come
-straight from registers. ``out_data`` is held while ``out_valid`` is high and
-``out_ready`` is low.
+straight from registers. Once ``out_valid`` is high, it stays high and
+``out_data`` is held until the word is taken or a core reset discards it.
 
 Operand stream
 --------------
 
 The operand stream carries the words of a load descriptor, one beat per word,
-in address order. A beat that arrives with no load waiting for it is held
-(``in_ready`` falls once the loader's buffer of four beats is full) until a
-load descriptor is dispatched.
+in address order. Beats may arrive before their load runs. The port takes
+exactly four beats ahead of the load that writes them, the beat in the pin
+register included, and then holds ``in_ready`` low until a load has written
+one of them.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +174,7 @@ Descriptors
 
 Bits 63:62 give the kind. Bits not listed are ignored and should be zero. A
 descriptor of kind 3, or a load with target 3, is accepted and has no effect.
+Such a load takes no stream beats.
 
 .. list-table:: Load (kind 0)
    :header-rows: 1
@@ -186,7 +188,7 @@ descriptor of kind 3, or a load with target 3, is accepted and has no effect.
    * - 17:16
      - target: 0 bank pair 0, 1 bank pair 1, 2 pattern store
 
-Addresses wrap modulo 256.
+Load addresses wrap modulo 256, and so do op addresses.
 
 .. list-table:: MAC op (kind 1)
    :header-rows: 1
@@ -214,8 +216,9 @@ Addresses wrap modulo 256.
    * - 32
      - test slot: the online test may start in this op
 
-Step ``k`` (0 to K-1) reads activation word ``A[a][base+k]`` and weight word
-``W[w][base+k]`` and, for every lane ``i`` and logical column ``j``, does::
+Step ``k`` (0 to K-1) reads activation word ``A[a][(base+k) mod 256]`` and
+weight word ``W[w][(base+k) mod 256]`` and, for every lane ``i`` and logical
+column ``j``, does::
 
     acc[c][j][i] = (k == 0 and first ? (preload ? pre[c][j] : 0) : acc[c][j][i])
                    + sext(act_byte[i]) * sext(wgt_byte[j])        (mod 2**32)
@@ -247,7 +250,8 @@ op without the first flag continues a live context. On a context that is not
 live (after its drain, or after a core reset) an op without the first flag is
 taken as if its first flag were set and its preload flag clear, so its first
 step starts from zero. The delivered ``CONTEXTS`` is 8, so every 3-bit context
-number is valid.
+number is valid. With a smaller ``CONTEXTS``, context numbers at or above it
+are forbidden in ops, preloads and pattern words.
 
 The cycles in which words leave depend only on the descriptors, the stream
 timing and ``out_ready``: never on the column map, the online test or AHB
@@ -278,6 +282,9 @@ pair 0 (A0 and W0), bank pair 1 (A1 and W1) and the pattern store.
      - independent; the load fills the idle pair while the op runs
    * - a pattern load and a test slot behind it
      - the test slot is skipped while the pattern load is waiting or running
+   * - a pattern load and a test-slot op ahead of it
+     - the pattern load is dispatched after that op's first step, and a test
+       that the slot starts uses the old patterns and signature
    * - a pattern load behind a running test
      - the pattern load waits until the test has read its last pattern word
    * - a drain and a first step on one context in consecutive cycles
@@ -311,11 +318,12 @@ isolated (spare) physical column ``f``. Under a tag ``t``, logical column
 reset ``f`` is 7, or the failed column if the fault record is set.
 
 Physical column ``f`` is free when no live context's tag uses it and no step
-or drain that used it is still in the pipeline. A test-slot op starts the
+or drain that used it is still in the pipeline. The context that the test-slot
+op's first step restarts does not count as live. A test-slot op starts the
 online test at its first step if test slots are enabled (``CONTROL.TEST_EN``),
 the expected signature is valid, no fault is recorded, no test is running, no
-pattern load is waiting or running, and ``f`` is free. Otherwise the slot is
-counted as skipped. The test never stalls an op.
+pattern load ahead of it is waiting or running, and ``f`` is free. Otherwise
+the slot is counted as skipped. The test never stalls an op.
 
 The test reads pattern words 0 to 255, one per cycle, and applies each one as
 a test vector to column ``f`` alone. Pattern word fields:
@@ -381,8 +389,9 @@ reset from that register, while the ready outputs (``in_ready``,
 ``desc_ready``, ``ahb_hreadyout``) and ``out_valid`` follow the pin itself.
 They fall after the first rising edge at which the reset pin is sampled low,
 and the ready outputs rise after the first edge at which it is sampled high
-again, so a transfer at the next edge is taken. A transfer taken at the first
-low edge is discarded by the reset.
+again, so a transfer at the next edge is taken. An input transfer taken at the
+first low edge is discarded by the reset. A result word taken at that edge is
+a valid result.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +404,11 @@ low edge is discarded by the reset.
        running op and test, buffered results, map tags and preload values are
        discarded. The map returns to 7, or to the failed column. The fault
        record, expected signature and ``CONTROL`` are kept, so
-       ``safety_fault`` does not fall. Bank and pattern contents are kept. The
-       AHB side reports ``STATUS.CORE_RESET`` and keeps its registers.
+       ``safety_fault`` does not fall. Bank and pattern contents are kept. A
+       load that the reset cuts stops, and the words that it has written stay.
+       Software repeats a cut load, and after a cut pattern load it writes the
+       signature only once the repeated load has finished. The AHB side
+       reports ``STATUS.CORE_RESET`` and keeps its registers.
    * - first cycle after a core reset
      - ``in_ready`` and ``desc_ready`` are high after the first edge at which
        ``core_rst_n`` is sampled high, and a transfer at the next edge is
@@ -405,6 +417,8 @@ low edge is discarded by the reset.
      - the AHB slave holds ``ahb_hreadyout`` low while ``fabric_rst_n`` is
        low, so it takes no transfer; ``SIG_LO`` and ``SIG_HI`` return to zero.
        The core domain, a running layer and ``safety_fault`` are not disturbed.
+       A core-side write that the fabric reset cuts gets no response, and it
+       may or may not take effect.
    * - first fabric cycle after a fabric reset
      - ``ahb_hreadyout`` is high after the first edge at which
        ``fabric_rst_n`` is sampled high, and an address phase at the next edge
@@ -418,7 +432,8 @@ low edge is discarded by the reset.
      - OKAY, and the write takes effect, even if a core reset follows before the
        response
    * - AHB read during a core reset
-     - OKAY, with the last mirrored values and ``STATUS.CORE_RESET`` set
+     - OKAY, with ``STATUS.CORE_RESET`` set and the values mirrored before the
+       reset, counters included
 
 AHB-Lite registers
 ------------------
@@ -427,11 +442,14 @@ The slave accepts 32-bit transfers (``ahb_hsize`` = 2) at word-aligned
 addresses. Any other size or alignment gets an ERROR response. Unmapped
 addresses read as zero and ignore writes, with an OKAY response. Writes to
 read-only registers are ignored. Every transfer has one wait state, so that
-the slave's outputs come straight from registers. Core-side writes insert more
-wait states until the core has answered (at most 12 fabric cycles). The core decides the outcome in
-the cycle it takes the request, and its answer is kept through a core reset
-alone, so every core-side write gets exactly one response. Mirrored values
-follow the core within 16 fabric cycles.
+the slave's outputs come straight from registers. An ERROR response follows
+that wait state and takes the two cycles that AHB-Lite requires. Core-side
+writes insert more wait states until the core has answered. They hold
+``ahb_hreadyout`` low for at most 12 fabric cycles after the first wait state,
+counting the first cycle of an ERROR response. The core decides the outcome
+in the cycle it takes the request, and its answer is kept through a core reset
+alone, so every core-side write gets exactly one response. Mirrored values and
+``STATUS.CORE_RESET`` follow the core within 16 fabric cycles.
 
 .. list-table::
    :header-rows: 1
@@ -452,10 +470,11 @@ follow the core within 16 fabric cycles.
    * - 0x008
      - ``STATUS``
      - RO
-     - bit 0 ``CORE_RESET``, bit 1 ``FAULT``, bits 4:2 ``FAULT_COLUMN``, bits
-       7:5 ``SPARE_COLUMN`` (map register), bit 8 ``SIG_VALID``, bit 9
-       ``TEST_RUNNING``, bit 10 ``PATTERN_LOAD`` (a pattern load is waiting or
-       running)
+     - bit 0 ``CORE_RESET``, bit 1 ``FAULT``, bits 4:2 ``FAULT_COLUMN`` (0
+       while ``FAULT`` is 0), bits 7:5 ``SPARE_COLUMN`` (map register), bit 8
+       ``SIG_VALID``, bit 9 ``TEST_RUNNING``, bit 10 ``PATTERN_LOAD`` (a
+       pattern load is waiting or running, from the cycle in which its
+       descriptor is taken until its last word is written)
    * - 0x00C
      - ``FAULT_CLEAR``
      - WO, core-side
@@ -490,6 +509,8 @@ follow the core within 16 fabric cycles.
      - ``PERF_CLEAR``
      - WO, core-side
      - writing bit 0 as 1 clears ``STEP_COUNT`` and ``STEP_SPAN``
+
+Bits not listed, and the write-only registers, read as zero.
 
 The expected signature becomes valid in the core when the ``SIG_HI`` write
 reaches it, unless a pattern load is waiting or running, in which case the

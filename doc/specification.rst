@@ -105,7 +105,8 @@ multiplexers in each of the eight lanes. The parameter may be set from 4 to 8
 and is planned at 8. Its value is taken from the first synthesis as the one
 whose tile comes nearest 26,000 cells. At 8, the largest allowed value, the
 tile has 22,353 cells, so ``CONTEXTS`` stays at 8. Throughput does not depend
-on it.
+on it. A smaller value narrows the context numbers that ops, preloads and
+pattern words may use (see *Ramona-MAC interface*, section Result stream).
 
 Cells by unit
 ~~~~~~~~~~~~~
@@ -383,8 +384,10 @@ that held a load while any queued op read its bank would deadlock at the
 second L0, and a plain "loaded" flag would let the last op read the old words.
 
 The pattern store is a third resource in the same scoreboard. A pattern load
-waits until a running test has read its last pattern word, and a test cannot
-start while a pattern load is waiting or running.
+is dispatched only after every test-slot op ahead of it has issued its first
+step, so a test that such a slot starts uses the old patterns and signature.
+It then waits until a running test has read its last pattern word. A test
+cannot start while a pattern load ahead of its op is waiting or running.
 
 The stream loader has a skid buffer of four beats. Because ``in_ready`` and
 ``in_data`` are both registered next to their pins, up to two beats are
@@ -568,14 +571,18 @@ Column f is free when no live context has a tag that uses it and at least 16
 cycles have passed since the last issued step that used it. The 16 cycles come
 from the drain network. A step issued in cycle I leaves its last trace in the
 column when the chain reads the drain register of the tile, at the end of I+15
-at the latest. From I+16 on, a test cannot meet any work of that step.
+at the latest. From I+16 on, a test cannot meet any work of that step. The
+context that the test-slot op's first step restarts does not count as live,
+because that step replaces it, and the context's earlier steps are covered by
+the 16 cycles.
 
 A test-slot op starts the test at its first step when all of the following
 hold:
 
 * test slots are enabled (``CONTROL.TEST_EN``),
 * the expected signature is valid and no fault is recorded,
-* no test is running and no pattern load is waiting or running,
+* no test is running and no pattern load ahead of the op is waiting or
+  running,
 * column f is free.
 
 Otherwise the slot is counted as skipped. The test does not stall ops.
