@@ -148,7 +148,9 @@ fix that the architecture now carries, and the testbench run (by its
        ``safety_fault`` falls and the failed column returns to service.
      - high
      - A core reset alone does not clear the core fault record. Only a
-       power-on reset (both resets low) or an AHB clear does.
+       power-on reset or an AHB clear does. Power-on is taken from eight core
+       cycles with both synchronized resets low, so two resets alone, one
+       just after the other, are not a power-on.
      - fault
    * - S3
      - After the map moves, a context still tagged with the old map has its
@@ -166,7 +168,10 @@ fix that the architecture now carries, and the testbench run (by its
      - high
      - Dispatching a pattern load clears the valid bit of the signature. A new
        signature is sent as one 64-bit update when ``SIG_HI`` is written, and
-       is taken only when no pattern load is waiting or running.
+       is taken only when no pattern load is waiting or running. A pattern
+       load waits from the cycle in which its descriptor is taken, and it is
+       dispatched only after the first step of every test-slot op ahead of
+       it, whose test uses the old patterns and signature.
      - pattern_order
    * - S5
      - The MISR folds only the compactor port. A stuck bit in the drain

@@ -611,6 +611,7 @@ The block is not signed off. These misses of full-12 are open.
   flat timing, so the top's SDCs derate the tile views 0.83 early. An
   integrator who checks hold on the block's outputs by its Liberty view
   should allow the same.
+
 Release 1.0 is commit 7532202 with the build of full-12 (a clean build of
 0e4c38e); ``signoff run --release`` gave SIGNOFF PASS at both levels, with
 the misses above open.

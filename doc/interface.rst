@@ -380,7 +380,8 @@ The core domain holds the fault record (flag and column), the expected
 signature with its valid bit, and ``CONTROL``. These are cleared only while
 both ``core_rst_n`` and ``fabric_rst_n`` are low (power-on), or by the AHB
 writes below. Both resets must then be held low together for at least 16
-``core_clk`` and 4 ``fabric_clk`` cycles. The fabric side mirrors them in
+``core_clk`` and 4 ``fabric_clk`` cycles. Two resets alone are never taken as
+a power-on, however closely one follows the other. The fabric side mirrors them in
 ``STATUS`` and ``CONTROL``. ``safety_fault`` equals the core fault flag.
 
 A reset of one domain alone lasts at least 16 cycles of its own clock and 4 of

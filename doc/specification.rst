@@ -690,26 +690,37 @@ Only the following signals cross between the domains, each through the
      - how
    * - core-side register writes (``CONTROL``, ``FAULT_CLEAR``, the 64-bit
        signature update, ``PERF_CLEAR``)
-     - fabric to core
-     - four-phase request and acknowledge, with the data held stable by the
-       sender
+     - fabric to core, and the answer back
+     - four-phase request, with the data held stable by the sender, answered
+       by accept or reject
    * - status (``STATUS``, the ``CONTROL`` copy, the counters)
      - core to fabric
      - snapshot handshake that refreshes continuously
    * - core reset
      - core to fabric
-     - synchronized, drives ``STATUS.CORE_RESET`` and the ERROR response
+     - synchronized, drives ``STATUS.CORE_RESET``
    * - fabric reset
      - fabric to core
-     - synchronized, used for the power-on clear
+     - synchronized, used to find power-on
+   * - power-on flag
+     - core to fabric
+     - synchronized, clears the mirrors
 
-The core side of the write handshake (request synchronizer, acknowledge and
-the accepted or rejected answer) is cleared only at power-on, like the fault
-record. The core decides each request in the one cycle that it takes it: out
-of reset it performs the write and answers OKAY, and in reset it answers
-ERROR without writing. Because the answer survives a core reset, a write that
-was taken just before a reset still gets OKAY, and one that reached the core
-during the reset is never performed later.
+The core decides each request in the one cycle that it takes it: out of
+reset it performs the write and answers accept, and in reset it answers
+reject without writing. The slave turns accept into OKAY and reject into
+ERROR, and takes no decision of its own. The answer is held until the request
+falls, also through a core reset alone, so a write that was taken just before
+a reset still gets OKAY, and one that reached the core during the reset is
+never performed later.
+
+The core takes power-on from eight cycles in a row in which its own reset and
+the synchronized fabric reset are both low. The synchronized fabric reset
+trails the pin by up to one ``fabric_clk`` and three ``core_clk`` cycles, so a
+core reset that begins just after a fabric reset alone overlaps it there for
+six cycles at most, while the shortest real power-on shows as ten or more.
+The power-on flag that the core sends back stays high for eight cycles after
+the core reset ends, so the fabric side sees it whichever reset ends first.
 
 In the constraints each crossing is bounded with ``set_max_delay
 -ignore_clock_latency`` to one period of the receiving clock, well inside the
@@ -932,6 +943,25 @@ test, and is listed here with it.
        against gates clocked about 230 ps before the port registers, with a
        79 ps gate setup, and missed by up to 112 ps after repair at global
        route. Latency and the order of words are unchanged.
+   * - ``stream_loader``, ``core_regs``
+     - ``STATUS.PATTERN_LOAD`` and the ``SIG_HI`` drop count a pattern load
+       from the descriptor port register until its last word is written.
+       They counted it from dispatch, so a pattern load held behind a
+       test-slot op read as none. Software then wrote the new signature
+       early, and the slot's test compared the old patterns with it and
+       retired a healthy column (``pattern_order`` run).
+   * - ``core_regs``, ``ahb_regs``
+     - Power-on is taken from eight core cycles with both resets low, and a
+       power-on flag from the core clears the fabric mirrors. A core reset
+       that began up to three core cycles after a fabric reset alone was taken
+       as power-on, cleared the fault record, ``CONTROL`` and the signature,
+       and returned the failed column to service (``fault`` run).
+   * - ``core_regs``, ``ahb_regs``
+     - The core answers each core-side write with accept or reject, and the
+       slave's response follows that answer alone. The slave refused writes
+       at decode while its synchronized copy of the core reset was still set,
+       which gave ERROR to about 60% of the writes in the first fabric cycle
+       after a core reset (``core_reset`` run).
 
 Verification
 ------------
@@ -969,10 +999,13 @@ with ``+test=NAME``.
        and no gap
    * - ``fault``
      - a wrong expected signature, then a core reset alone (also two cycles
-       after the fault), a fabric reset alone and ``FAULT_CLEAR``
+       after the fault), a fabric reset alone, a reset of each domain alone
+       in both orders with the second 0 to 5 ns after the first, and
+       ``FAULT_CLEAR``
    * - ``core_reset``
      - a core reset alone in mid-traffic, transfers in the first cycle after
-       it, and AHB writes and reads during it
+       it, AHB writes and reads during it, writes racing its start, and writes
+       whose address phase comes 0 to 2.8 ns after it ends
    * - ``fabric_reset``
      - a fabric reset alone in mid-layer with test slots after it, and an AHB
        access in the first fabric cycle after it
@@ -980,8 +1013,9 @@ with ``+test=NAME``.
      - ``out_ready`` low long enough to fill the FIFO, gaps on both input
        ports, and K = 3 ops that drain back to back
    * - ``pattern_order``
-     - pattern loads ahead of a test slot and behind a running test, and the
-       valid bit of the signature across a pattern load
+     - pattern loads ahead of a test slot, behind a running test and held
+       behind a test-slot op, and the valid bit of the signature across a
+       pattern load
    * - ``column_guard``
      - an op under an old tag still in the pipeline, followed at once by a
        test-slot op
