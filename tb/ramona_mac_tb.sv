@@ -392,6 +392,44 @@ module ramona_mac_tb;
     if (!resp && error_seen) fail($sformatf("AHB response from %03h turned from ERROR to OKAY", address));
   endtask
 
+  // Two writes to one address, the second address phase offered in the first's
+  // data phase, as a pipelined master issues them
+  task automatic ahb_write_pair(input logic [11:0] address, input logic [31:0] first, input logic [31:0] second,
+                                output logic resp_first, output logic resp_second);
+    int waited;
+    @(posedge fabric_clk);
+    #(SKEW);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    do @(posedge fabric_clk); while (ahb_hreadyout !== 1'b1);
+
+    // First data phase, with the second address phase on the bus
+    #(SKEW);
+    ahb_hwdata = first;
+    waited = 0;
+    do begin
+      @(posedge fabric_clk);
+      if (++waited > AHB_WAIT_LIMIT) fail($sformatf("pipelined write at %03h held for %0d fabric cycles", address, waited));
+    end while (ahb_hreadyout !== 1'b1);
+    resp_first = ahb_hresp;
+
+    // Second data phase
+    #(SKEW);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = second;
+    waited = 0;
+    do begin
+      @(posedge fabric_clk);
+      if (++waited > AHB_WAIT_LIMIT) fail($sformatf("second pipelined write at %03h held for %0d fabric cycles", address, waited));
+    end while (ahb_hreadyout !== 1'b1);
+    resp_second = ahb_hresp;
+  endtask
+
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
     logic resp;
     ahb_access(1'b0, address, 32'h0, 3'd2, 1'b0, data, resp);
@@ -1138,7 +1176,30 @@ module ramona_mac_tb;
         fail($sformatf("write with its address phase %.2f ns after a core reset got OKAY but no effect", address_at - high_at));
       end
     end
-    reg_write(REG_CONTROL, 32'h1);
+
+    // Pipelined core-side writes, the second decoded while the answer to the
+    // first is still up: refused in a core reset, and taken out of it, where
+    // the second value written must stay. The pairs start at different
+    // phases of the two clocks.
+    core_wait(1);
+    core_reset_begin();
+    for (int n = 0; n < 4; n++) begin
+      logic resp_first;
+      logic resp_second;
+      fabric_wait(n);
+      ahb_write_pair(REG_CONTROL, 32'h0, 32'h0, resp_first, resp_second);
+      if (!resp_first || !resp_second) fail("pipelined writes in a core reset got an OKAY response");
+    end
+    core_reset_end();
+    for (int n = 0; n < 8; n++) begin
+      logic resp_first;
+      logic resp_second;
+      fabric_wait(n);
+      ahb_write_pair(REG_CONTROL, 32'(n % 2), 32'((n + 1) % 2), resp_first, resp_second);
+      if (resp_first || resp_second) fail("pipelined writes out of reset got an ERROR response");
+      fabric_wait(20);
+      reg_check(REG_CONTROL, 32'h1, 32'((n + 1) % 2), "CONTROL after pipelined writes");
+    end
   endtask
 
   task automatic run_fabric_reset();
