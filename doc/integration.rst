@@ -8,13 +8,12 @@ The block runs on ``core_clk`` at 1.066 GHz, with an AHB-Lite slave on
 ``fabric_clk`` at 400 MHz. The ports and registers are specified in
 *Ramona-MAC interface*, and the design in *Ramona-MAC specification*.
 
-The figures in these notes come from run full-12 (commit 0e4c38e), a clean
+The figures in these notes come from run full-13 (commit 0ec48b7), a clean
 build of both levels, where a section names it; sections that name full-6
 (commit 6f5f71f) or full-11 (commit f5672b3) still give that run's figures.
-In full-12 both levels pass the sign-off command, but two of the project's
-own checks miss: flat hold across both levels (-4.6 ps at SS, on an input
-port) and the insertion delay at SS (see Open items). So the block is not
-yet signed off.
+In full-13 both levels pass the sign-off command, and every one of the
+project's own checks passes too, flat timing across both levels and the
+insertion delay among them.
 
 Views
 -----
@@ -196,10 +195,10 @@ Clocks
 ``core_clk`` is the LPDDR5-8533 command clock (0.938 ns). The chip's clock
 spine delivers it at the middle of the north edge and balances this block
 against its neighbours without adding delay. The block meets the spine with
-the insertion delay and skew below, measured on full-12's final netlists and
+the insertion delay and skew below, measured on full-13's final netlists and
 SPEF of both levels with ``scripts/clock_insertion.tcl`` (SS and FF in the
 run's own checks, TT by the same script on the same files afterwards). A sink is a
-register clock pin or an SRAM clock pin, 36,345 in all (8,218 top registers,
+register clock pin or an SRAM clock pin, 36,360 in all (8,233 top registers,
 7 SRAM clock pins and 3,515 registers in each tile). Each sink takes the late
 arrival of the rising edge, with the 5% late derate and a
 ``BUFx4_ASAP7_75t_R`` driving the pin.
@@ -214,29 +213,29 @@ arrival of the rising edge, with the 5% late derate and a
      - FF
      - limit
    * - earliest arrival
-     - 545.2 ps
-     - 408.4 ps
-     - 326.9 ps
+     - 430.2 ps
+     - 327.5 ps
+     - 259.9 ps
      -
    * - latest arrival (insertion delay)
-     - 615.4 ps, a miss
-     - 462.4 ps
-     - 386.6 ps
+     - 502.6 ps
+     - 385.1 ps
+     - 324.5 ps
      - 595 ps at SS
    * - mean arrival
-     - 575.1 ps
-     - 432.7 ps
-     - 351.8 ps
+     - 460.2 ps
+     - 349.7 ps
+     - 288.0 ps
      -
    * - skew (latest minus earliest)
-     - 70.2 ps
-     - 54.0 ps
-     - 59.7 ps
+     - 72.4 ps
+     - 57.6 ps
+     - 64.5 ps
      - 100 ps
 
 In full-6 the clock-tree-path arcs in the top's Liberty, which carry neither
 the derate nor the pin's driver, read 415.7 to 514.8 ps for the rising edge
-at SS; full-11's and full-12's were not read. The spine should balance against the table
+at SS; those of later runs were not read. The spine should balance against the table
 above.
 
 The port budgets count from the mean arrival of the top's registers, each
@@ -249,23 +248,19 @@ the mean at SS and FF.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - ``core_clk``, the top's 8,218 registers
+   * - ``core_clk``, the top's 8,233 registers
      - SS
      - FF
-   * - mean arrival (full-12)
-     - 554.7 ps
-     - 334.4 ps
-   * - port registers, farthest from the mean (full-12)
-     - 10.7 ps (``in_data[72]``, early)
-     - 21.3 ps (``scan_in[18]``, late)
-
-The farthest at FF is ``u_drain/gen_chain[7].word[65]``, the first flop of
-chain 18, behind ``scan_in[18]``. Its port is used in the ``shift`` mode
-only, where it has 3 ns.
+   * - mean arrival (full-13)
+     - 444.6 ps
+     - 270.7 ps
+   * - port registers, farthest from the mean (full-13)
+     - 11.5 ps (``out_data[252]``, early)
+     - 15.8 ps (``in_data[4]``, early)
 
 ``fabric_clk`` enters on the west edge. It is asynchronous to ``core_clk``,
 and its insertion delay is not capped. It drives only the AHB slave and its
-holding registers, 336 sinks, measured by the same script.
+holding registers, 337 sinks, measured by the same script.
 
 .. list-table::
    :header-rows: 1
@@ -276,13 +271,13 @@ holding registers, 336 sinks, measured by the same script.
      - TT
      - FF
    * - earliest and latest arrival
-     - 100.8 to 116.7 ps
-     - 72.2 to 85.0 ps
-     - 57.0 to 68.1 ps
+     - 91.8 to 110.3 ps
+     - 66.4 to 81.9 ps
+     - 52.5 to 66.7 ps
    * - mean arrival
-     - 110.7 ps
-     - 79.9 ps
-     - 63.5 ps
+     - 103.1 ps
+     - 75.2 ps
+     - 60.1 ps
 
 Resets
 ------
@@ -422,7 +417,7 @@ following pattern.
 ``make bumps`` writes the feed points from the top's power grid. The limit
 is 3% static IR drop per rail, measured from the bumps, of which the top grid
 takes 2.5% and the grid inside each tile 0.5%. Any drop in the chip before
-the bumps is outside this budget. The sign-off runs of full-12 read the
+the bumps is outside this budget. The sign-off runs of full-13 read the
 following, with the worst drop at the SRAMs of the spine.
 
 .. list-table::
@@ -435,11 +430,11 @@ following, with the worst drop at the SRAMs of the spine.
      - limit
    * - ``ramona_mac``
      - ``VDD``
-     - 1.80% (12.6 mV)
+     - 1.78% (12.5 mV)
      - 2.5%
    * - ``ramona_mac``
      - ``VSS``
-     - 1.87% (13.1 mV)
+     - 1.86% (13.0 mV)
      - 2.5%
    * - ``mac_tile``
      - both
@@ -561,57 +556,45 @@ Limits and results
 
    * - item
      - limit
-     - full-12
+     - full-13
    * - ``core_clk`` setup at SS (0.63 V, 100 C) with 5% OCV
      - 0.938 ns, slack at least 0
-     - tile +25.7 ps, top +16.4 ps, flat across both levels +16.4 ps
+     - tile +26.8 ps, top +13.5 ps, flat across both levels +13.5 ps
    * - hold at FF
      - slack at least 0
-     - tile +7.0 ps, top +4.7 ps; flat across both levels -0.2 ps at FF and
-       -4.6 ps at SS, a miss (see Open items)
+     - tile +7.0 ps, top +6.1 ps, flat across both levels +6.1 ps at FF,
+       +10.7 ps at TT and +14.0 ps at SS
    * - insertion delay, ``core_clk`` pin to any sink, SS
      - at most 595 ps
-     - 615.4 ps, a miss
+     - 502.6 ps
    * - clock skew over all sinks
      - at most 100 ps
-     - 70.2 ps at SS, 59.7 ps at FF
+     - 72.4 ps at SS, 64.5 ps at FF
    * - port registers from the mean, SS and FF
      - within 30 ps
-     - 10.7 ps at SS, 21.3 ps at FF
+     - 11.5 ps at SS, 15.8 ps at FF
    * - static IR drop per rail
      - at most 3% (2.5% top, 0.5% tile)
-     - top 1.80% on ``VDD`` and 1.87% on ``VSS``, tile 0.31%
+     - top 1.78% on ``VDD`` and 1.86% on ``VSS``, tile 0.31%
    * - SLVT cells
      - at most 35%
-     - 0.57% of 243,847 cells
+     - 0.53% of 242,194 cells
    * - sustained throughput, test slots included
      - 56 MACs per cycle
-     - 56.000 on RTL and in full-12's gate-level runs of the synthesized and
+     - 56.000 on RTL and in full-13's gate-level runs of the synthesized and
        final netlists (run test-slot-1)
 
-Open items
-----------
+Timing views
+------------
 
-The block is not signed off. These misses of full-12 are open.
+The tiles' Liberty views, and the top's, are written by OpenROAD's
+``write_timing_model``, which gives each arc the late analysis's delay
+without derates, for hold as well. On full-11's databases, hold through
+the tiles' outputs read up to 9.5% of the arc later on the views than in
+flat timing, so the top's SDCs derate the tile views 0.83 early. An
+integrator who checks hold on the block's outputs by its Liberty view
+should allow the same.
 
-* Flat hold across both levels in the functional mode: -4.6 ps at SS,
-  -2.3 ps at TT and -0.2 ps at FF, on ``desc_data[35]`` into
-  ``desc_beat_data[35]``. The flat session reads no tile view, so it picks
-  the register that the input budgets count from near the mean of all
-  36,345 register clock pins, the tiles' included (535.0 ps at SS), and not
-  near the mean of the top's own registers (554.7 ps), from which these
-  notes and sign-off count. Counted from the top's mean, a probe on the same
-  netlists read hold +10.9 ps at SS.
-* Insertion delay at SS, 615.4 ps against 595 ps over all sinks of both
-  levels (skew 70.2 ps passes).
-* The tiles' Liberty views, and the top's, are written by OpenROAD's
-  ``write_timing_model``, which gives each arc the late analysis's delay
-  without derates, for hold as well. On full-11's databases, hold through
-  the tiles' outputs read up to 9.5% of the arc later on the views than in
-  flat timing, so the top's SDCs derate the tile views 0.83 early. An
-  integrator who checks hold on the block's outputs by its Liberty view
-  should allow the same.
-
-Release 1.0 is commit 7532202 with the build of full-12 (a clean build of
-0e4c38e); ``signoff run --release`` gave SIGNOFF PASS at both levels, with
-the misses above open.
+Release 1.1 is commit d6d954c with the build of full-13 (a clean build of
+0ec48b7, whose RTL and flow d6d954c keeps). ``signoff run --release`` at
+d6d954c gave SIGNOFF PASS at both levels.

@@ -1004,8 +1004,9 @@ with ``+test=NAME``.
        ``FAULT_CLEAR``
    * - ``core_reset``
      - a core reset alone in mid-traffic, transfers in the first cycle after
-       it, AHB writes and reads during it, writes racing its start, and writes
-       whose address phase comes 0 to 2.8 ns after it ends
+       it, AHB writes and reads during it, writes racing its start, writes
+       whose address phase comes 0 to 2.8 ns after it ends, and pipelined
+       pairs of core-side writes in and out of reset
    * - ``fabric_reset``
      - a fabric reset alone in mid-layer with test slots after it, and an AHB
        access in the first fabric cycle after it

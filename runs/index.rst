@@ -489,10 +489,20 @@ so no hold figure is given before that.
      - 0 in the ECO router's report; sign-off drc passes
      - 60,946 um², 64%
      - 0e4c38e with this ECO
+   * - full-13
+     - both
+     - clean build of the mended top RTL: both levels SIGNOFF PASS; top ECO in two rounds, final +13.5 setup, +6.1 hold at FF; every own check passes, flat hold +6.1 at FF and +14.0 at SS, insertion delay 502.6 ps at SS
+     - +13.5
+     - 0.0
+     - +6.1
+     - 0
+     - 0 in the ECO router's report; sign-off drc passes
+     - 60,950 um², 64%
+     - 0ec48b7
 
 Records: top-place-1.rst, top-groute-1.rst, top-place-3.rst (runs 3 to 5 and
 the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (runs top-place-6 and 7,
 top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
 top-place-8 and top-cts-4), full-1.rst (the first clean ``make signoff``: tile-route-2,
 top-place-9, top-cts-5 and top-route-3), top-groute-3.rst (runs top-route-4
-and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst, function-1.rst, test-slot-1.rst, full-7.rst, full-8.rst, full-9.rst, full-10.rst, eco-4.rst, full-11.rst, full-12.rst (with the probes and trials after it) and eco-5.rst beside this table.
+and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst, function-1.rst, test-slot-1.rst, full-7.rst, full-8.rst, full-9.rst, full-10.rst, eco-4.rst, full-11.rst, full-12.rst (with the probes and trials after it), eco-5.rst and full-13.rst beside this table.

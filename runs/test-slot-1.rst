@@ -115,3 +115,13 @@ cycles) with and without slots, columns 7, 0, 1 and 2 tested and passed
 against the expected signature 0xee8cd1f18eb5f413, and ``safety_fault``
 low in 40,320 of 40,320 cycles. These are the figures that release 1.0
 names.
+
+The top's sign-off run of full-13 (a clean build of 0ec48b7, with the
+mended top RTL, in which both levels gave SIGNOFF PASS and every own check
+passed) ran the same nine, and the same command read their logs. Every
+figure came out as above in all nine: 2,275 words equal to the model in
+each play, results from cycle 170 to 19,928, all 2,275 in the same cycle in
+both plays, 56.000 MACs per cycle (19,767 steps in 19,767 cycles) with and
+without slots, columns 7, 0, 1 and 2 tested and passed against the expected
+signature 0xee8cd1f18eb5f413, and ``safety_fault`` low in 40,320 of 40,320
+cycles.

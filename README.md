@@ -11,53 +11,52 @@ against an expected value; a mismatch retires the column for good and raises
 streams, the descriptor scoreboard, seven SRAM macros and an AHB-Lite register
 slave on its own clock.
 
-![Routed top level, run full-12](doc/images/ramona_mac_routed.png)
+![Routed top level, run full-13](doc/images/ramona_mac_routed.png)
 
-*The top level of run full-12 after its ECO stage, drawn from its final DEF by
+*The top level of run full-13 after its ECO stage, drawn from its final DEF by
 `scripts/layout_picture.py`. It shows tiles 0 to 7, the spine's SRAMs (A0 and
 A1 activation banks, W0 and W1 weight banks, O0 and O1 output FIFO), the
 pattern store P, the north and south bands and the west zone. Placed cells are
 grey, M6 wires blue and M7 wires green.*
 
-![Routed tile, run full-12](doc/images/mac_tile_routed.png)
+![Routed tile, run full-13](doc/images/mac_tile_routed.png)
 
-*The tile `mac_tile` of run full-12, drawn the same way. Its eight lanes are
+*The tile `mac_tile` of run full-13, drawn the same way. Its eight lanes are
 shaded blue and green in turn, the test wrapper is orange, signal pins are red
 and M6 wires blue.*
 
-**Release 1.0** is commit 7532202 with the build of run full-12, a clean
-`make signoff` of 0e4c38e (7532202 adds only records and notes). Both levels
-are signed off by the sign-off command, with SIGNOFF PASS in make's run and
-again with `signoff run --release`: the tile with setup +25.7 ps at SS and
-hold +7.0 ps at FF, the top with setup +16.4 ps and hold +4.7 ps. The design
-does not meet every target yet: two of the project's own checks miss and
-stand in `signoff/pending`: flat timing across both levels reads hold -4.6 ps at
-SS on the input `desc_data[35]`, because the flat session counts the input
-budgets from a register 19.6 ps earlier than the top's own sessions do, and
-the `core_clk` insertion delay over all sinks reads 615.4 ps at SS against
-595 ps. See Status and `runs/full-12.rst`.
+**Release 1.1** is commit d6d954c with the build of run full-13, a clean
+build of 0ec48b7 (the commits after it change only records and the bench,
+not the RTL or the flow). Both levels are signed off by the sign-off
+command, with SIGNOFF PASS in the run and again with `signoff run
+--release` at d6d954c (tile 28 passed, top 30 passed): the tile with setup +26.8 ps at SS and hold
++7.0 ps at FF, the top with setup +13.5 ps and hold +6.1 ps. Every target
+of the project's own checks is met as well, with nothing pending: flat
+timing across both levels passes in both modes at every corner, and the
+`core_clk` insertion delay over all sinks is 502.6 ps at SS against 595 ps.
+See Status and `runs/full-13.rst`.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +25.7 ps; top +16.4 ps in its sign-off run, and +16.4 ps in flat timing across both levels | full-12 (0e4c38e) |
-| hold at FF | >= 0 | tile +7.0 ps; top +4.7 ps in its sign-off run; flat timing -0.2 ps at FF, -4.6 ps at SS and -2.3 ps at TT (a miss, on the input `desc_data[35]`; +10.9 ps at SS counted from the top's own mean, in a probe on the same netlists) | full-12 |
+| core clock, setup at SS with OCV | 0.938 ns, WNS >= 0 | tile +26.8 ps; top +13.5 ps in its sign-off run, and +13.5 ps in flat timing across both levels | full-13 (0ec48b7) |
+| hold at FF | >= 0 | tile +7.0 ps; top +6.1 ps in its sign-off run; flat timing +6.1 ps at FF, +14.0 ps at SS and +10.7 ps at TT | full-13 |
 | sustained throughput, test slots included | >= 56 MACs per cycle | 56.000 | bench `workload`, 55330bc |
-| results with four test slots against none | same words, same cycles | equal over 2,275 words in the same cycles, columns 7, 0, 1 and 2 tested and passed, `safety_fault` low, on RTL and in sign-off's gate-level runs of full-12's synthesized and final netlists | test-slot-1, full-12 |
+| results with four test slots against none | same words, same cycles | equal over 2,275 words in the same cycles, columns 7, 0, 1 and 2 tested and passed, `safety_fault` low, on RTL and in sign-off's gate-level runs of full-13's synthesized and final netlists | test-slot-1, full-13 |
 | back-to-back accumulation into one context | no stall | STEP_SPAN = STEP_COUNT | bench `same_context`, 55330bc |
 | activation read to multiplier input, every column and map | <= 5 cycles | 4 cycles by construction; equal latency under all 8 maps | bench `map_latency`, 55330bc |
-| clock insertion delay from the `core_clk` pin | <= 595 ps | 615.4 ps at SS (a miss) and 386.6 ps at FF over all sinks of both levels (`scripts/clock_insertion.tcl`); full-11 had 652.2 ps at SS | full-12 |
-| clock skew over all sinks | <= 100 ps | 70.2 ps at SS and 59.7 ps at FF over all sinks of both levels | full-12 |
-| port registers from their level's mean arrival | <= 30 ps | tile 9.6 ps at SS, 12.0 ps at FF (final stage's report); top 10.7 ps at SS and 21.3 ps at FF (`scripts/port_registers.tcl`), within sign-off's clocks check | full-12 |
-| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top 1.87% at most (VSS), 1.80% on VDD | full-12 |
-| SLVT share of cells | <= 35% | 0.57% of 243,847 cells (final top, eight final tiles), `scripts/slvt_share.py` | full-12 |
-| outline | top at most 96,620 um², tile 5,900 um² | top 431.12 x 224.1 um = 96,614 um²; tile 35.10 x 168 um = 5,897 um² (sign-off goals pass at both levels) | full-12 |
+| clock insertion delay from the `core_clk` pin | <= 595 ps | 502.6 ps at SS and 324.5 ps at FF over all sinks of both levels (`scripts/clock_insertion.tcl`) | full-13 |
+| clock skew over all sinks | <= 100 ps | 72.4 ps at SS and 64.5 ps at FF over all sinks of both levels | full-13 |
+| port registers from their level's mean arrival | <= 30 ps | tile 9.9 ps at SS, 11.4 ps at FF (final stage's report); top 11.5 ps at SS and 15.8 ps at FF (`scripts/port_registers.tcl`), within sign-off's clocks check | full-13 |
+| static IR drop per rail | <= 3% (2.5% top, 0.5% tile) | tile 0.31%; top 1.86% at most (VSS), 1.78% on VDD | full-13 |
+| SLVT share of cells | <= 35% | 0.53% of 242,194 cells (final top, eight final tiles), `scripts/slvt_share.py` | full-13 |
+| outline | top at most 96,620 um², tile 5,900 um² | top 431.12 x 224.1 um = 96,614 um²; tile 35.10 x 168 um = 5,897 um² (sign-off goals pass at both levels) | full-13 |
 | tile starting utilization | 57% | 56.9% after the scan swap, 64.2% routed | tile-route-1 |
 | tile cells (estimate 26,000) | size limit 52,000 x 1.5 | 22,353 after synthesis | tile-signoff-1 |
-| top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 28,972 after synthesis (sign-off size check passes) | full-12 |
-| RTL line and branch coverage | >= 90% | 99.1% lines, 98.7% branches | signoff coverage, function-1 |
-| mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 18 of 20 control; 3 survivors, each with its reason in function-1 | signoff mutants, function-1 |
+| top logic cells (estimate 17,000) | size limit 34,000 x 1.5 | 29,245 after synthesis (sign-off size check passes) | full-13 |
+| RTL line and branch coverage | >= 90% | 100% lines, 99.7% branches (383 of 384) | signoff coverage, release run of d6d954c |
+| mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 control; 2 survivors, each with its reason in full-13 | signoff mutants, full-13 and the release run of d6d954c |
 
 Figures come from the runs named, which are recorded in `runs/` (table in
 `runs/index.rst`, sign-off figures in `runs/signoff.csv`).
@@ -96,7 +95,8 @@ simulation, flat timing across the hierarchy in `sta` for each mode and
 corner, clock insertion delay and skew over every sink of both levels, the
 top's port registers against the mean of its registers at SS and FF, and
 the SLVT share of cells. Each own check also runs once on a bad input and
-must fail there. A miss that is still open stands in `signoff/pending`.
+must fail there. A miss that is still open would stand in `signoff/pending`,
+which is absent while nothing is open.
 `make signoff` also builds the hand-off views (`make handoff`): the GDS,
 abstract, netlist, SPEF, SDC per mode and Liberty at SS, TT and FF of both
 levels in `build/handoff/`, each read back once, with a manifest.
@@ -131,56 +131,40 @@ tile's abstract and views, and `make bumps` rewrites the top's IR feed points
 ## Status
 
 Closed: specification and interface, review table, reference model, RTL of
-both levels (frozen at 55330bc, with one later change to the output
-packer at 0aedf06 that the top's global route called for, see the
-specification), a testbench of twelve runs that all pass, coverage and
-mutants (three survivors, each with its reason), the design's own faults
-for sign-off, the test-slot comparison on RTL and on the final netlist,
-constraints for both modes at both levels, the floorplan check, the
-four-state reset simulation, the hand-off views built by make, and the tile
-from synthesis to GDS and hand-off views with SIGNOFF PASS (tile-signoff-1,
-and again in full-1, full-3, full-5, full-6, full-9, full-11 and full-12 from a clean checkout). In
-full-7 the top's clock gates are fed from where their flops are, the route
-stage's hold repair keeps setup in hand, and the ECO stage judges its
-repairs on its own route's extraction. Its setup and hold now pass at every
-corner in sign-off and in flat timing, as do DRC, LVS, routing, IR (1.86% at
-most), clocks, goals, faults, gate-level simulation and the scan shift
-simulation of all 20 chains.
+both levels (frozen at 55330bc; the later changes, to the output packer and
+to three defects at the top's ports, are listed with their reasons in the
+specification's RTL freeze table), a testbench of twelve runs that all
+pass, coverage and mutants (two survivors, each with its reason in
+`runs/full-13.rst`), the design's own faults for sign-off, the test-slot
+comparison on RTL and on the final netlist, constraints for both modes at
+both levels, the floorplan check, the four-state reset simulation, the
+hand-off views built by make, and both levels from synthesis to GDS with
+SIGNOFF PASS.
 
-In full-11 (clean, f5672b3) the ECO repairs in rounds on its own routed
-wires. In full-12 (clean, 0e4c38e) the top's tree feeds each far load of
-its root, spine and south buffers from a buffer of its own, and the top's
-SDCs derate the tiles' timing views 0.83 early, since those views carry
-the late path's arcs. Both levels pass the sign-off command there, and the
-tile outputs that missed flat hold in full-11 now pass. So do the own
-checks for the port registers (10.7 ps at SS, 21.3 ps at FF), skew over all
-sinks (70.2 ps at SS), the SLVT share, the floorplan, the scan shift of
-all chains at both levels, flat timing in the shift mode and the
-four-state reset.
+full-13 (a clean build of 0ec48b7) is the first run in which every own
+check passes as well: flat timing across both levels in both modes at SS,
+TT and FF (hold +6.1 ps at FF, +14.0 ps at SS), the `core_clk` insertion
+delay (502.6 ps at SS) and skew (72.4 ps) over all sinks, the port
+registers, the SLVT share, the scan shift of all chains at both levels,
+the four-state reset and the floorplan. It carries the mended top RTL
+(a pattern load counts as waiting from its descriptor, power-on needs a
+real overlap of both resets, and the core answers each core-side write),
+the flat sessions' reference register, the south band's tree buffers and
+the ECO clock balance that gives back the tree stage's delay buffers.
+Nothing is pending.
 
-Open, in the order they will be taken up:
+Known weaknesses, none of them a miss:
 
-- Flat hold in the functional mode: -4.6 ps at SS, -2.3 ps at TT and
-  -0.2 ps at FF, on `desc_data[35]` into `desc_beat_data[35]` (full-12).
-  The flat session reads no tile view, so the port budgets' reference
-  register is picked from the mean of all its registers, the tiles'
-  included (535.0 ps at SS), not from the mean of the top's registers
-  (554.7 ps) as in the top's sessions and sign-off. Counted from the
-  top's mean, a probe on the same netlists reads hold +10.9 ps at SS.
-- Clock insertion delay over all sinks: 615.4 ps at SS against 595 ps
-  (full-12; full-11: 652.2 ps). The tree stage balances on a short global
-  route and had put 8 to 14 delay buffers on the way to the preload gates'
-  leaves, which the route's extraction then showed to be the slowest; the
-  ECO's balance can only add delay, so it brought every other leaf up to
-  them. A probe of an ECO balance that also gives back delay buffers,
-  from the leaves up, put the top's sinks on full-12's route extraction at
-  480.6 to 507.9 ps, against 541.7 to 568.4 ps, and run as the ECO and
-  final stages on a copy of full-12's build (eco-5) it gave 547.1 ps at SS
-  over all sinks, with flat timing passing in both modes under 66985d0's
-  SDCs. Both wait for a clean build.
-
-Release 1.0 (7532202, full-12's build): `signoff run --release` gave
-SIGNOFF PASS at both levels (tile 29 passed, top 31 passed). The two misses
-above are open in it. Commits after it change the build for the next run:
-the SDCs' reference register for flat sessions (66985d0), the south band's
-buffers (67f924d) and the ECO's clock balance (eco-5).
+- The tiles' and the top's Liberty views are written by
+  `write_timing_model` with late arcs only, so the top's SDCs derate the
+  tile views 0.83 early, a factor calibrated on full-11's databases.
+- The bench's pipelined write pairs enter and leave the slave's wait for
+  the previous core-side write's answer to fall (`StateAckLow` in
+  `rtl/ahb_regs.sv`), but in no run does that answer stay up for a second
+  cycle, so the branch that waits on is the one branch not covered.
+- The tile's figures differ by about 1 ps between machines with unchanged
+  inputs (full-11 and full-13 against full-12); the cause was not looked
+  for.
+- The ECO's extraction copy leaves coupling references to removed nets,
+  which OpenSTA reports as STA-1650 warnings, and the top's detailed route
+  and ECO need about 24 GB.
