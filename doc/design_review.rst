@@ -95,8 +95,9 @@ fix that the architecture now carries, and the testbench run (by its
        with nothing behind it, stalls the bus for the whole reset, or is
        replayed after it.
      - medium
-     - The fabric side sees a synchronized core reset flag and ends such
-       writes with an ERROR response. No request is left pending.
+     - The core answers each write request, and rejects it without writing
+       while it is in reset. The slave ends a rejected write with an ERROR
+       response. No request is left pending.
      - core_reset
    * - R9
      - The six SRAMs in the spine draw 36 mW in a strip about 65 um wide,
@@ -197,18 +198,9 @@ Status of the covering runs
 The testbench runs named above are among the twelve of the testbench, and
 all pass in the sign-off bench check and in CI. The crossings and clocks
 checks pass in the sign-off runs of both levels, and the floorplan check
-passes in CI. ``signoff ir`` (R9) passes at both levels since full-5: 0.31%
-on the tile, and 1.79% (VDD) and 1.86% (VSS) on the top, against 2.5%, once
-the row above the tiles kept its vias to M5 and the spine's straps were
-made denser (run ir-grid-1 in the project's run records; full-3 had read
-3.41% and 14.5%), and again in full-6. The insertion and skew script (R11)
-passes since full-5 at SS and FF: in full-6, 567.7 ps and 82.9 ps of skew at
-SS over all sinks of both levels, against 595 ps and 100 ps (full-5: 568.1 ps
-and 82.3 ps); in full-3 it had read 621.3 ps and 119.1
-ps, from one over-delayed clock gate and two tiles on a shared buffer (run
-top-cts-6). In full-7, which built the top again from its clock tree, it
-misses skew at SS by 1.9 ps (101.9 ps, insertion 554.8 ps), and the top's
-port registers (R11) lie 30.9 ps (SS) and 34.0 ps (FF) from the mean, on
-the new port-register script: the tree is balanced on a short global route
-whose leaves came out unevenly early on the final extraction. Both stay
-open in the project's pending list.
+passes in CI. In run full-13, a clean build of both levels, ``signoff ir``
+(R9) reads 0.31% on the tile and 1.78% (``VDD``) and 1.86% (``VSS``) on the
+top, against 0.5% and 2.5%. The insertion and skew script (R11) reads
+502.6 ps and 72.4 ps of skew at SS over all sinks of both levels, against
+595 ps and 100 ps, and the top's port registers (R11) lie within 11.5 ps
+(SS) and 15.8 ps (FF) of the mean, against 30 ps.
