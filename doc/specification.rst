@@ -987,7 +987,9 @@ with ``+test=NAME``.
        gives the activity for power.
    * - ``same_context``
      - back-to-back steps into one context, and back-to-back ops that reuse
-       one context with a drain between them, without a gap
+       one context with a drain between them, without a gap. A burst of short
+       ops that drain must give exactly the ``STEP_SPAN`` of the drain rule
+       (draining steps 8 cycles apart), which the case generator computes.
    * - ``map_latency``
      - the spare moved through all eight positions, with the same words and
        the same latency under each map

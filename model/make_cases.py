@@ -24,6 +24,9 @@ BEAT_LIMIT = 16384
 EXPECT_LIMIT = 4096
 SEGMENT_LIMIT = 30
 
+# Issue rule of the op sequencer (specification, Drains)
+DRAIN_SPACING = 8
+
 
 class Case:
     def __init__(self, name, seed):
@@ -36,6 +39,7 @@ class Case:
         self.segments = []
         self.values = {}
         self.segment_steps = 0
+        self.segment_ops = []
 
     # Stimulus
 
@@ -64,6 +68,7 @@ class Case:
                        first, preload, drain, slot)
         index = len(self.descs)
         self.raw(desc, gap)
+        self.segment_ops.append((steps, drain))
         return index
 
     def preload(self, context, column, value, gap=0):
@@ -79,6 +84,21 @@ class Case:
         self.segments.append((len(self.descs), len(self.beats) - held_beats, len(self.expect),
                               self.segment_steps))
         self.segment_steps = 0
+        self.segment_ops = []
+
+    def issue_span(self):
+        """STEP_SPAN of the segment so far, for ops that never wait for a load,
+        a descriptor or FIFO room: one step per cycle, and each draining step at
+        least DRAIN_SPACING cycles after the draining step before it."""
+        cycle = -1
+        last_drain = None
+        for steps, drain in self.segment_ops:
+            cycle += steps
+            if drain and last_drain is not None:
+                cycle = max(cycle, last_drain + DRAIN_SPACING)
+            if drain:
+                last_drain = cycle
+        return cycle + 1
 
     def random_op(self, context, steps, pair, low, high, **flags):
         """An op whose reads stay inside [low, high) of one pair, modulo 256."""
@@ -301,6 +321,7 @@ def case_same_context():
         case.op(6, 1, 1, base(), first=False, drain=False)
     case.op(6, 1, 0, base(), first=False)
     case.op(6, 2, 0, base(), first=False)
+    case.values[7] = (case.issue_span(), "segment 2 step span")
     case.end_segment()
     return case
 

@@ -505,4 +505,4 @@ the second trial route), tile-route-1.rst, tile-signoff-1.rst, top-cts-1.rst (ru
 top-cts-1 to 3 and top-route-1), top-route-2.rst (runs top-route-2,
 top-place-8 and top-cts-4), full-1.rst (the first clean ``make signoff``: tile-route-2,
 top-place-9, top-cts-5 and top-route-3), top-groute-3.rst (runs top-route-4
-and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst, function-1.rst, test-slot-1.rst, full-7.rst, full-8.rst, full-9.rst, full-10.rst, eco-4.rst, full-11.rst, full-12.rst (with the probes and trials after it), eco-5.rst and full-13.rst beside this table.
+and top-groute-3), top-route-5.rst (with full-2), top-signoff-1.rst, full-3.rst (with top-place-10), ir-grid-1.rst, top-cts-6.rst, eco-1.rst, full-5.rst, eco-2.rst, full-6.rst, eco-3.rst, function-1.rst, test-slot-1.rst, full-7.rst, full-8.rst, full-9.rst, full-10.rst, eco-4.rst, full-11.rst, full-12.rst (with the probes and trials after it), eco-5.rst, full-13.rst and function-2.rst beside this table.

@@ -122,3 +122,8 @@ fails = "bench:run/test=map_latency"
 name = "write_ack_lost_in_core_reset"
 patch = "tests/cases/faults/write_ack_lost_in_core_reset.patch"
 fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "drain_spacing_counts_down"
+patch = "tests/cases/faults/drain_spacing_counts_down.patch"
+fails = "bench:run/test=same_context"

@@ -845,6 +845,9 @@ module ramona_mac_tb;
     reg_write(REG_PERF_CLEAR, 32'h1);
     play(2, 4000);
     check_steps(2, 1'b0, "short ops into one context");
+
+    // Only the drain spacing holds these steps
+    reg_check(REG_STEP_SPAN, '1, meta[7], "short ops into one context, draining steps 8 cycles apart, STEP_SPAN");
   endtask
 
   task automatic run_map_latency();
